@@ -308,7 +308,6 @@ include tools/sim/gatesim.mk
 
 GATESIM_DIR := $(BUILD)/gatesim
 TOP_NETLIST ?= $(BUILD)/synth/top/doa_top.v
-ENGINE_SCAN_NETLIST ?= $(ENGINE)/placed.v
 ENGINE_SIM_FILES = $(shell $(PYTHON) -c 'import json; d=json.load(open("designs/doa_engine.json")); print(" ".join(d["files"] + [m for x in json.load(open("design.json"))["macros"] for m in x["model"]]))')
 MEMORY_MODELS = $(wildcard sim/models/*.sv)
 
@@ -327,22 +326,59 @@ reset-sim: $(TOP_NETLIST)
 	tail -4 $(GATESIM_DIR)/reset/reset.log
 	grep -q '^reset: PASS' $(GATESIM_DIR)/reset/reset.log
 
-scan-sim-engine: $(ENGINE)/placed.odb
-	@mkdir -p $(GATESIM_DIR)/scan_engine
-	$(PYTHON) tests/scan/scan_chains.py $(ENGINE_SCAN_NETLIST) --out $(GATESIM_DIR)/scan_engine/scan_chains.svh
-	$(PYTHON) tests/standby/gate_netlist.py $(ENGINE_SCAN_NETLIST) --out $(GATESIM_DIR)/scan_engine --name engine.v --bench $(MEMORY_MODELS) tests/scan/scan_bench.sv
-	$(GATESIM) -f $(GATESIM_DIR)/scan_engine/files.f --top scan_bench --seed $(GATESIM_SEED) > $(GATESIM_DIR)/scan_engine/scan.log 2>&1 || { grep -v warning $(GATESIM_DIR)/scan_engine/scan.log | tail -30; exit 1; }
-	grep -v warning $(GATESIM_DIR)/scan_engine/scan.log | tail -6
-	grep -q '^scan: PASS' $(GATESIM_DIR)/scan_engine/scan.log
+.PHONY: standby-sim reset-sim
 
-.PHONY: standby-sim reset-sim scan-sim-engine
+# Scan shift through every chain of the routed netlists
+# Depend on the netlist files alone, so that a check never starts the layout.
+SCAN_SIM_DIR := $(BUILD)/gatesim_scan
+ENGINE_SCAN_NETLIST ?= $(ENGINE_BE)/final.v
+TOP_SCAN_NETLIST ?= $(TOP)/final.v
+SCAN_BENCH = $(MEMORY_MODELS) tests/scan/scan_shifter.sv
+
+scan-sim-engine: $(ENGINE_SCAN_NETLIST)
+	$(PYTHON) tests/scan/scan_netlist.py $< --out $(SCAN_SIM_DIR)/engine --bench $(SCAN_BENCH) tests/scan/scan_bench.sv
+	$(PYTHON) tests/scan/scan_chains.py $(SCAN_SIM_DIR)/engine/doa_engine.v --out $(SCAN_SIM_DIR)/engine/scan_chains.svh
+	$(GATESIM) $(GATESIM_THREADS) -f $(SCAN_SIM_DIR)/engine/files.f --top scan_bench --seed $(GATESIM_SEED) > $(SCAN_SIM_DIR)/engine/scan.log 2>&1 || { grep -v warning $(SCAN_SIM_DIR)/engine/scan.log | tail -30; exit 1; }
+	grep '^scan:' $(SCAN_SIM_DIR)/engine/scan.log
+	grep -q '^scan: PASS' $(SCAN_SIM_DIR)/engine/scan.log
+
+scan-sim-top: $(TOP_SCAN_NETLIST) $(ENGINE_SCAN_NETLIST)
+	$(PYTHON) tests/scan/scan_netlist.py $(TOP_SCAN_NETLIST) $(ENGINE_SCAN_NETLIST) --out $(SCAN_SIM_DIR)/top --bench $(SCAN_BENCH) tests/scan/top_scan_bench.sv
+	$(PYTHON) tests/scan/scan_chains.py $(SCAN_SIM_DIR)/top/doa_top.v --top doa_top --engine $(SCAN_SIM_DIR)/top/doa_engine.v --out $(SCAN_SIM_DIR)/top/scan_chains.svh
+	$(GATESIM) $(GATESIM_THREADS) -f $(SCAN_SIM_DIR)/top/files.f --top top_scan_bench --seed $(GATESIM_SEED) > $(SCAN_SIM_DIR)/top/scan.log 2>&1 || { grep -v warning $(SCAN_SIM_DIR)/top/scan.log | tail -30; exit 1; }
+	grep '^scan:' $(SCAN_SIM_DIR)/top/scan.log
+	grep -q '^scan: PASS' $(SCAN_SIM_DIR)/top/scan.log
+
+# Check that the shift fails on a copy with one scan input tied low
+# The chains are read from the intact netlist before the cut, so only the
+# simulation can see the break, and exactly the cut chain must fail.
+scan-sim-engine-broken: $(ENGINE_SCAN_NETLIST)
+	$(PYTHON) tests/scan/scan_netlist.py $< --out $(SCAN_SIM_DIR)/engine_broken --bench $(SCAN_BENCH) tests/scan/scan_bench.sv
+	$(PYTHON) tests/scan/scan_chains.py $(SCAN_SIM_DIR)/engine_broken/doa_engine.v --out $(SCAN_SIM_DIR)/engine_broken/scan_chains.svh \
+	  --cut 1:700 --cut-netlist $(SCAN_SIM_DIR)/engine_broken/doa_engine.v
+	! $(GATESIM) $(GATESIM_THREADS) -f $(SCAN_SIM_DIR)/engine_broken/files.f --top scan_bench --seed $(GATESIM_SEED) > $(SCAN_SIM_DIR)/engine_broken/scan.log 2>&1
+	grep '^scan:' $(SCAN_SIM_DIR)/engine_broken/scan.log | tail -8
+	grep -q '^scan: chain 1, .* FAIL$$' $(SCAN_SIM_DIR)/engine_broken/scan.log
+	grep -q '^scan: FAIL, 1 of 4 chains' $(SCAN_SIM_DIR)/engine_broken/scan.log
+
+scan-sim-top-broken: $(TOP_SCAN_NETLIST) $(ENGINE_SCAN_NETLIST)
+	$(PYTHON) tests/scan/scan_netlist.py $(TOP_SCAN_NETLIST) $(ENGINE_SCAN_NETLIST) --out $(SCAN_SIM_DIR)/top_broken --bench $(SCAN_BENCH) tests/scan/top_scan_bench.sv
+	$(PYTHON) tests/scan/scan_chains.py $(SCAN_SIM_DIR)/top_broken/doa_top.v --top doa_top --engine $(SCAN_SIM_DIR)/top_broken/doa_engine.v \
+	  --out $(SCAN_SIM_DIR)/top_broken/scan_chains.svh --cut 2:250 --cut-netlist $(SCAN_SIM_DIR)/top_broken/doa_top.v
+	! $(GATESIM) $(GATESIM_THREADS) -f $(SCAN_SIM_DIR)/top_broken/files.f --top top_scan_bench --seed $(GATESIM_SEED) > $(SCAN_SIM_DIR)/top_broken/scan.log 2>&1
+	grep '^scan:' $(SCAN_SIM_DIR)/top_broken/scan.log | tail -8
+	grep -q '^scan: chain 2, .* FAIL$$' $(SCAN_SIM_DIR)/top_broken/scan.log
+	grep -q '^scan: FAIL, 1 of 4 chains' $(SCAN_SIM_DIR)/top_broken/scan.log
+
+.PHONY: scan-sim-engine scan-sim-top scan-sim-engine-broken scan-sim-top-broken
 
 # Whole sign-off of both levels and the project's own checks, outside CI
 signoff-top: final-top
 	signoff run signoff/doa_top.toml --out $(BUILD)/signoff/doa_top
 
 OWN_CHECKS = flat-timing floorplan-rules-engine floorplan-rules-broken slvt-synth channels-top scan-segments-top \
-             power-sources-check standby-sim reset-sim scan-sim-engine
+             power-sources-check standby-sim reset-sim scan-sim-engine scan-sim-engine-broken scan-sim-top \
+             scan-sim-top-broken
 
 signoff: route-engine
 	bash tests/ci_checks.sh signoff-engine final-top signoff-top $(OWN_CHECKS)
