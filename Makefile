@@ -241,25 +241,25 @@ $(TOP)/grid.odb: $(TOP)/grid.stamp
 	$(PYTHON) flow/bumps/bump_map.py > $(TOP)/bumps.log
 
 $(TOP)/placed.stamp: FORCE $(TOP)/grid.odb
-	$(call stamp,$(TOP)/grid.def $(ENGINE_BE)/doa_engine_ss.lib constraints/doa_top.*.sdc flow/top/place.tcl flow/top/scan.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl)
+	$(call stamp,$(TOP)/grid.def $(ENGINE_BE)/doa_engine_ss.lib constraints/doa_top.*.sdc $(TOP_COMMON) flow/top/place.tcl flow/top/scan.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl)
 
 $(TOP)/placed.odb: $(TOP)/placed.stamp
 	$(TOP_ENV) ENGINE_LIB=$(ENGINE_BE)/doa_engine_ss.lib $(LAYOUT) -log $(TOP)/place.log flow/top/place.tcl
 
 $(TOP)/cts.stamp: FORCE $(TOP)/placed.odb
-	$(call stamp,$(TOP)/placed.def $(ENGINE_BE)/doa_engine_ss.lib $(ENGINE_BE)/doa_engine_ff.lib flow/top/cts.tcl)
+	$(call stamp,$(TOP)/placed.def $(ENGINE_BE)/doa_engine_ss.lib $(ENGINE_BE)/doa_engine_ff.lib $(TOP_COMMON) flow/top/cts.tcl)
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(TOP_ENV) $(LAYOUT) -log $(TOP)/cts.log flow/top/cts.tcl
 
 $(TOP)/route.stamp: FORCE $(TOP)/cts.odb
-	$(call stamp,$(TOP)/cts.def flow/top/route.tcl tools/hooks/routed_timing.tcl)
+	$(call stamp,$(TOP)/cts.def $(TOP_COMMON) flow/top/route.tcl tools/hooks/routed_timing.tcl)
 
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(TOP_ENV) $(LAYOUT) -log $(TOP)/route.log flow/top/route.tcl
 
 $(TOP)/final.stamp: FORCE $(TOP)/route.odb
-	$(call stamp,$(TOP)/route.def flow/top/finish.tcl flow/top/keepout.py)
+	$(call stamp,$(TOP)/route.def $(TOP_COMMON) flow/top/finish.tcl flow/top/keepout.py)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
 	$(TOP_ENV) $(LAYOUT) -log $(TOP)/finish.log flow/top/finish.tcl

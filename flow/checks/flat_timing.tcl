@@ -33,6 +33,7 @@ foreach engine $engines {
 set ::clock_tree_built 1
 set failures 0
 set report [open $report_file w]
+file delete {*}[glob -nocomplain [file rootname $report_file].*.paths]
 foreach mode {func standby shift} {
   read_sdc constraints/doa_top.$mode.sdc
   set_propagated_clock [all_clocks]
@@ -42,6 +43,10 @@ foreach mode {func standby shift} {
     set line [format "%-8s %-3s setup WNS %8.1f ps  hold WNS %8.1f ps" $mode $corner $setup $hold]
     puts $line
     puts $report $line
+    report_checks -scenes [$scene name] -path_delay max -group_path_count 3 -format full_clock_expanded \
+      >> [file rootname $report_file].$mode.paths
+    report_checks -scenes [$scene name] -path_delay min -group_path_count 3 -format full_clock_expanded \
+      >> [file rootname $report_file].$mode.paths
     if {$corner eq "ss" && $setup < 0} { incr failures }
     if {$hold < 0} { incr failures }
   }

@@ -44,8 +44,13 @@ proc report_engine_clocks {} {
 # registers still land within about 35 ps of each other, and the shorter
 # tree costs every port path less, since the derates act on the whole
 # latency there with no common path to credit.
+# The buffers are LVT, as in the engine's own tree. With RVT buffers the
+# top's registers came 33 ps after the engines' at SS but only 4 ps at FF,
+# and flat timing, whose port budgets count from all registers, failed.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -max_skew 60 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_cells -root_buf BUFx24_ASAP7_75t_L \
+  -max_skew 60 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # Count the port budgets from the built tree
 # The wires are estimated first, so that the mean arrival is taken with them.
@@ -62,9 +67,9 @@ report_clock_skew -hold -corner ff
 report_engine_clocks
 
 # Repair setup at SS and hold at FF
-repair_design
+repair_design_free_scan_enable
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5
+repair_hold_fast_buffers 5
 detailed_placement
 check_placement -verbose
 global_connect

@@ -111,13 +111,18 @@ estimate_parasitics -placement
 
 # Repair long wires and loads
 # The spine is long and sparse, so weak drivers left on its wires cost
-# hundreds of picoseconds before any timing repair.
-repair_design
+# hundreds of picoseconds before any timing repair. scan_en is held at 0 by
+# the functional constraints, and a net under case analysis keeps all its
+# loads in repair: it is freed for the repair, so that it gets a tree as
+# well, which sign-off holds to the slew limit in every mode. The margins
+# keep the nets clear of the limits after extraction.
+repair_design_free_scan_enable
 
 # Buffer every input port that still meets logic
 # Each input is received by a buffer beside its pin, so that the outside
 # driver sees one known load; repair leaves a port alone when its loads are
-# close and few.
+# close and few. The buffers are kept from later repair, which would take
+# out the one on rst_n, whose only load is the reset synchronizer.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 foreach port [$block getBTerms] {
@@ -140,6 +145,7 @@ foreach port [$block getBTerms] {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $received
+  $buffer setDoNotTouch 1
   puts "port buffer added on [$port getName]"
 }
 

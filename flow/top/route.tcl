@@ -32,10 +32,10 @@ report_slack global_first
 
 # Repair on the global routes
 # A second round takes up what the moved cells and new wires took back.
-repair_design
+repair_design_free_scan_enable
 foreach round {1 2} {
   repair_timing -setup -skip_pin_swap
-  repair_timing -hold -hold_margin 10
+  repair_hold_fast_buffers 10
   detailed_placement
   global_connect
   global_route -verbose
@@ -68,10 +68,14 @@ detailed_route -output_drc $out_dir/route.drc.rpt -droute_time_limit 3000 -verbo
 # Repair on the extracted wires
 # Extraction shows hold misses of a few ps between stations that the global
 # routes hid. The ingress inputs leave only a few ps between setup at SS and
-# hold at FF, and hold buffers cost about 2.6 times their FF delay at SS, so
-# the repair aims at zero hold slack and leaves the rest to setup.
+# hold at FF, and hold buffers cost about twice their FF delay at SS, so the
+# repair adds SLVT buffers only, and aims at 3 ps of hold slack: sign-off
+# takes the reference register at each corner alone, and lands a few ps
+# from this two-corner session.
 source tools/hooks/routed_timing.tcl
-repair_extracted_timing $platform/rcx_patterns.rules 0
+set_dont_use $slow_buffers
+repair_extracted_timing $platform/rcx_patterns.rules 3
+unset_dont_use $slow_buffers
 report_slack route
 write_db $out_dir/route.odb
 write_def $out_dir/route.def

@@ -89,3 +89,26 @@ proc set_top_layer_rc {} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030e-1
 }
+
+# Repair slew, load and wire length with scan_en free
+# The functional constraints hold scan_en at 0, and a net under case analysis
+# keeps all its loads in repair. Sign-off holds the scan-enable tree to the
+# slew limit in every mode, so the tree is built with the case taken off,
+# and the margins keep the nets clear of the limits after extraction.
+proc repair_design_free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 15 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Repair hold with fast-threshold buffers only
+# The ingress inputs leave a few ps between setup at SS and hold at FF. An
+# SLVT buffer's delay grows 1.6 to 1.7 times from FF to SS, an RVT one's 1.9
+# times, so hold bought with SLVT buffers costs the least setup.
+set slow_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+proc repair_hold_fast_buffers {margin} {
+  global slow_buffers
+  set_dont_use $slow_buffers
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $slow_buffers
+}
