@@ -1,0 +1,15 @@
+name,figure,value
+doa_engine,bench_cell_cycles,25572
+doa_engine,bench_sustained_cycles,25540
+doa_engine,cell_area_um2,7529.1
+doa_engine,core_area_um2,18682.9
+doa_engine,die_area_um2,18983.7
+doa_engine,excepted_endpoints,0
+doa_engine,exceptions,4
+doa_engine,hold_slack_ns,0.011768
+doa_engine,period_ns,0.943
+doa_engine,power_mw,86.5431
+doa_engine,setup_slack_ns,0.025069
+doa_engine,synth_cells,44718
+doa_engine,timed_endpoints,38079
+doa_engine,wire_length_um,312078
