@@ -351,8 +351,12 @@ in the top, which is enabled while the sequencer runs the engine and whenever
 ``scan_en`` is high. The top's clock tree must
 balance the engines' own insertion delay, so that the engine's port
 registers and the stations' registers see the same clock. Flat timing across
-the hierarchy checks this. The engine's insertion delay is to be set from the
-first engine clock tree.
+the hierarchy checks this. The engine's timing view gives its insertion delay
+as 156 to 205 ps at SS. The top's tree is built of LVT buffers, as the
+engine's is, so that both levels' registers track each other across corners.
+Over the flat design the top's registers then arrive at 558 ps on average
+against the engines' 557 ps at SS, and at 336 ps against 346 ps at FF
+(run 013).
 
 Clock gates and synchronizers are used only through the wrappers
 ``clock_gate`` and ``sync_2ff``.
@@ -626,6 +630,17 @@ the command and the scripts. The design is signed off when one such run
 passes at both levels in all three modes and the scripts pass. Until then
 each miss stands in ``signoff/pending`` with its figure.
 
-None of this has been run yet. Cell counts, engine size, insertion delay,
-power and IR figures are to be set from the first synthesis and the runs
-that follow it, and each figure is entered here with the run that made it.
+Each figure in this document names the run that made it, and ``runs/``
+holds the records.
+
+RTL freeze
+----------
+
+The RTL under ``rtl/`` is frozen as it stands since commit 83a8252. The
+runs of both levels to GDS and sign-off called for no change to it. From now
+on an RTL change needs a reason from a report, a design review finding or a
+failing test, named in its commit message and recorded in ``runs/``.
+
+The outlines that 54% engine utilization gives are under `Die`_: a die of
+18,984 um² for ``doa_engine`` and 198,930 um² for ``doa_top``, as
+``die_area_um2`` for the limits.
