@@ -24,7 +24,7 @@ endef
 
 # Checks are never files
 .PHONY: model-test cases cases-check function-top function-engine floorplan-rules-engine \
-        floorplan-rules-broken slvt-synth early-engine-global test
+        floorplan-rules-broken slvt-synth slvt-routed early-engine-global test
 .PHONY: FORCE all synth-engine synth-top floorplan-engine place-engine ci-engine equivalence-engine \
         picture-engine cells-engine early-engine early-top bench test clean-engine
 
@@ -285,11 +285,36 @@ ir-top: $(TOP)/ir_placed.log
 route-top: $(TOP)/route.odb
 final-top: $(TOP)/final.gds
 
+# SLVT share of the routed levels
+slvt-routed: $(ENGINE_BE)/final.v $(TOP)/final.v
+	$(PYTHON) flow/checks/slvt_share.py --level doa_engine $(ENGINE_BE)/final.v 8 --level doa_top $(TOP)/final.v 1
+
 # Channel widths between engines
 channels-top: $(TOP)/floorplan.odb
 	$(PYTHON) flow/checks/channels.py $(TOP)/floorplan.def $(ENGINE_BE)/doa_engine.lef
 
 .PHONY: floorplan-top place-top ir-top route-top final-top channels-top
+
+# IR drop maps of both levels from their sign-off runs
+IR_MAPS := $(BUILD)/ir_maps
+
+ir-maps:
+	$(PYTHON) flow/checks/ir_map.py $(BUILD)/signoff/doa_engine --level engine --limits signoff/doa_engine.limits.toml --out doc/pictures
+	$(PYTHON) flow/checks/ir_map.py $(BUILD)/signoff/doa_top --level top --limits signoff/doa_top.limits.toml --out doc/pictures
+
+# Check that the maps fail on a voltage file cut short
+ir-maps-broken:
+	rm -rf $(IR_MAPS)/broken
+	mkdir -p $(IR_MAPS)/broken/ir $(IR_MAPS)/broken/placement
+	cp $(BUILD)/signoff/doa_engine/placement/survey.tsv $(IR_MAPS)/broken/placement/
+	cp $(BUILD)/signoff/doa_engine/ir/*.tcl $(BUILD)/signoff/doa_engine/ir/*.csv $(IR_MAPS)/broken/ir/
+	head -n 2000 $(BUILD)/signoff/doa_engine/ir/VDD.voltage.csv | head -c -20 > $(IR_MAPS)/broken/ir/VDD.voltage.csv
+	! $(PYTHON) flow/checks/ir_map.py $(IR_MAPS)/broken --level engine --limits signoff/doa_engine.limits.toml \
+	  --out $(IR_MAPS)/broken > $(IR_MAPS)/broken.log 2>&1
+	cat $(IR_MAPS)/broken.log
+	grep -q '^FAIL .*VDD.voltage.csv' $(IR_MAPS)/broken.log
+
+.PHONY: ir-maps ir-maps-broken
 
 # Top scan segments in the placed netlist
 scan-segments-top: $(TOP)/placed.odb
@@ -376,9 +401,9 @@ scan-sim-top-broken: $(TOP_SCAN_NETLIST) $(ENGINE_SCAN_NETLIST)
 signoff-top: final-top
 	signoff run signoff/doa_top.toml --out $(BUILD)/signoff/doa_top
 
-OWN_CHECKS = flat-timing floorplan-rules-engine floorplan-rules-broken slvt-synth channels-top scan-segments-top \
+OWN_CHECKS = flat-timing floorplan-rules-engine floorplan-rules-broken slvt-synth slvt-routed channels-top scan-segments-top \
              power-sources-check standby-sim reset-sim scan-sim-engine scan-sim-engine-broken scan-sim-top \
-             scan-sim-top-broken
+             scan-sim-top-broken ir-maps ir-maps-broken
 
 signoff: route-engine
 	bash tests/ci_checks.sh signoff-engine final-top signoff-top $(OWN_CHECKS)
