@@ -13,3 +13,18 @@ doa_engine,setup_slack_ns,0.025069
 doa_engine,synth_cells,44718
 doa_engine,timed_endpoints,38079
 doa_engine,wire_length_um,312078
+doa_top,bench_cell_cycles,25572
+doa_top,bench_sustained_cycles,25540
+doa_top,cell_area_um2,1487.45
+doa_top,core_area_um2,26983.1
+doa_top,die_area_um2,198930
+doa_top,excepted_endpoints,12
+doa_top,exceptions,7
+doa_top,hold_slack_ns,0.007663
+doa_top,max_delays_ns,0.943
+doa_top,period_ns,0.943
+doa_top,power_mw,696.2
+doa_top,setup_slack_ns,0.018881
+doa_top,synth_cells,5267
+doa_top,timed_endpoints,14904
+doa_top,wire_length_um,231708
