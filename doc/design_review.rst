@@ -62,7 +62,7 @@ eased. A row is planned until the test or run that covers it has passed.
      - The engine's ``standby`` mode times it with the rail up, the clock
        running, ``rst`` held and the outputs clamped.
      - engine sign-off in ``standby``
-     - passes (engine sign-off in ``standby``, run 008)
+     - passes (engine sign-off in ``standby``, runs 008 and 014)
    * - DR-7
      - A beat offered one edge after the synchronized reset asserted was
        accepted while the skid buffer was being reset, and lost.
@@ -112,8 +112,10 @@ eased. A row is planned until the test or run that covers it has passed.
      - The share is 0.4% in the engine and 2.0% in the top. M8 and M9 carry
        no signals, M7 carries both rails over the engines, and each bump is
        fed over its pad.
-     - early IR run at both levels on the first floorplan
-     - passes as an estimate (early IR, runs 004 and 009)
+     - early IR run at both levels on the first floorplan, then sign-off's
+       IR check at both levels on the workload's power
+     - passes (sign-off run 014: engine 0.30%, top 1.42% on VDD_AE, 0.40%
+       on VDD and 1.13% on VSS, with each SRAM at 1.5 mW)
    * - R2-1
      - Raising ``pwr_req`` again near the end of a shutdown hung the
        wake-up or lost the channel table without notice.

@@ -62,7 +62,7 @@ Ports
      - scan chain inputs
    * - ``scan_out[3:0]``
      - out
-     - scan chain outputs, tied low until scan insertion
+     - scan chain outputs, tied low in the RTL and driven by the chains after scan stitching
 
 Load beats
 ----------

@@ -429,7 +429,7 @@ parked monitoring. The top stays on VDD. Every engine output is ANDed in the
 top with that engine's clamp enable by ordinary gates, because the library
 has no isolation cells, so an engine that is off reads as all zeros. The
 clamps are also opened by ``scan_en``. The engine inputs need no clamp. The
-UPF that describes both domains and the clamps is planned.
+UPF in ``power/`` describes both domains and the clamps.
 
 The sequencer's states, the ``pwr_req`` rules and the fault on a loss of
 ``pwr_good`` are given in the interface document. After ``pwr_good`` the
@@ -458,8 +458,12 @@ total at the workload's load                      2.4%   16.8 mV
 Each SRAM counts as 1.5 mW, so the 11 macros of an engine draw 16.5 mW at
 the workload's load and 20.6 mW at 1.25 times, about 7.4 mW for each
 VDD_AE bump before any logic power. The split may be moved after the first
-IR runs at both levels, with the same total. The logic power is to be set
-from the first power run on the workload's activity.
+IR runs at both levels, with the same total.
+
+On the workload's activity an engine draws 86.5 mW, 60.7 mW of it in the
+SRAMs, and the eight engines load VDD_AE with 692 mW (run 014). The drops
+measured there are 0.30% inside the engine and 1.42% from the bumps to the
+engine pins, 1.72% in all against 2.4%, and 0.40% on VDD.
 
 Port budgets
 ------------

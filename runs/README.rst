@@ -156,3 +156,47 @@ is an estimate.
      - 0
      - 704 x 282 die
      - top: slack, electrical open; engine: see record
+   * - 013
+     - engine
+     - sign-off, whole
+     - 42848be
+     - +25.1
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 18,984 die
+     - every check passed but the record's stale pending row
+   * - 013
+     - top
+     - sign-off, timing groups
+     - 1f85323
+     - +18.9
+     - 0
+     - +7.7 (FF)
+     - 0
+     - n/a
+     - 704 x 282 die
+     - LVT tree, SLVT hold buffers; flat timing passes
+   * - 014
+     - engine
+     - sign-off, whole
+     - 61e4e66
+     - +25.1
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 18,984 die
+     - SIGNOFF PASS, record compared
+   * - 014
+     - top
+     - sign-off, whole
+     - b94c57d
+     - +18.9
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 704 x 282 die
+     - SIGNOFF PASS, record written
