@@ -405,8 +405,9 @@ OWN_CHECKS = flat-timing floorplan-rules-engine floorplan-rules-broken slvt-synt
              power-sources-check standby-sim reset-sim scan-sim-engine scan-sim-engine-broken scan-sim-top \
              scan-sim-top-broken ir-maps ir-maps-broken
 
+# The four-state simulations take the routed top netlist here.
 signoff: route-engine
-	bash tests/ci_checks.sh signoff-engine final-top signoff-top $(OWN_CHECKS)
+	TOP_NETLIST=$(TOP)/final.v bash tests/ci_checks.sh signoff-engine final-top signoff-top $(OWN_CHECKS)
 
 .PHONY: signoff-top signoff
 
