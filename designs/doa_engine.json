@@ -95,7 +95,8 @@
       "+test=reset",
       "+test=backpressure",
       "+test=fault",
-      "+test=sequence"
+      "+test=sequence",
+      "+test=pacing"
     ]
   },
   "spec": "doc/specification.rst",

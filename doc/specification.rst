@@ -552,6 +552,9 @@ tag, and checks that every burst carries one cell tag.
    * - ``sequence``
      - ``pwr_req`` raised near the end of a shutdown, ``pwr_req`` high
        across a chip reset, and the table written again after every wake
+   * - ``pacing``
+     - a snapshot header alone with ``tlast`` in the load slot right after a
+       cell's last beat, in the same engine
 
 ``cell_cycles`` is the longest time, in cycles, from the last beat of an
 eight-target cell's snapshot at ``s_axis`` to its last target at

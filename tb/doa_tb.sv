@@ -432,6 +432,38 @@ module doa_tb;
     wait_results();
   endtask
 
+  // The last cell and the header alone behind it must go to the engine that took the first snapshot.
+  task automatic run_pacing();
+    int snapshots [$];
+    int chosen [3];
+    int engines [3];
+    int b;
+
+    bench_start(0);
+    power_up();
+    run_segment(0);
+
+    // engines of the first snapshot, the last cell and the last snapshot
+    for (int p = 0; p < u_source.packets; p++) begin
+      if (u_source.packet_kind[p] == 4'd1) begin
+        snapshots.push_back(p);
+      end
+    end
+    chosen[0] = snapshots[0];
+    chosen[1] = snapshots[snapshots.size() - 2];
+    chosen[2] = snapshots[snapshots.size() - 1];
+    for (int i = 0; i < 3; i++) begin
+      b = u_sink.find_burst(u_source.packet_tag[chosen[i]]);
+      engines[i] = (b >= 0 && u_sink.burst_seen[b]) ? u_sink.burst_engine[b] : -1;
+    end
+    if (engines[0] < 0 || engines[1] != engines[0] || engines[2] != engines[0]) begin
+      fail($sformatf("pacing: the first snapshot, the last cell and the last snapshot went to engines %0d, %0d and %0d",
+                     engines[0], engines[1], engines[2]));
+    end else begin
+      note($sformatf("pacing: the last cell and the header behind it both went to engine %0d", engines[0]));
+    end
+  endtask
+
   task automatic run_backpressure();
     bench_start(0);
     power_up();
@@ -824,6 +856,7 @@ module doa_tb;
       "config", "table", "malformed": run_plain();
       "early": run_early();
       "backpressure": run_backpressure();
+      "pacing": run_pacing();
       "standby": run_standby();
       "reset": run_reset();
       "fault": run_fault();
