@@ -200,3 +200,14 @@ is an estimate.
      - 0
      - 704 x 282 die
      - SIGNOFF PASS, record written
+   * - 015
+     - both
+     - mutant checks
+     - 6267279
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``pacing`` run catches engine mutant 16; six argued equivalent
