@@ -203,7 +203,7 @@ is an estimate.
    * - 015
      - both
      - mutant checks
-     - 6267279
+     - afbd963
      - n/a
      - n/a
      - n/a
