@@ -25,3 +25,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# engine outline that 54% utilization gives, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 18984

@@ -64,3 +64,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cell_cycles"
 max = 25700
+
+# die outline from the frozen engine outline, channels of 12 um at most and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 198930
