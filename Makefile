@@ -50,10 +50,13 @@ $(BUILD)/synth/top/doa_top.v: $(BUILD)/synth/top.stamp
 	@sed -n 2,5p $(@D)/results.rpt
 
 synth-engine: $(BUILD)/synth/engine/doa_engine.v cells-engine
-synth-top: $(BUILD)/synth/top/doa_top.v
+synth-top: $(BUILD)/synth/top/doa_top.v cells-top
 
 cells-engine: $(BUILD)/synth/engine/doa_engine.v
 	tclsh flow/common/cell_report.tcl $< flow/engine/units.txt | tee $(BUILD)/synth/engine/units.rpt
+
+cells-top: $(BUILD)/synth/top/doa_top.v
+	tclsh flow/common/cell_report.tcl $< flow/top/units.txt | tee $(BUILD)/synth/top/units.rpt
 
 # Engine floorplan and grid
 ENGINE := $(BUILD)/engine
