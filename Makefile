@@ -217,7 +217,7 @@ pictures-engine: $(ENGINE_BE)/final.png $(ENGINE_BE)/clock_tree.png
 
 # Sign-off of the engine, whole and by groups
 signoff-engine: route-engine
-	signoff run signoff/doa_engine.toml --out $(BUILD)/signoff/doa_engine
+	signoff run signoff/doa_engine.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doa_engine
 
 signoff-engine-timing: $(ENGINE_BE)/final.gds views-engine
 	signoff run signoff/doa_engine.toml --only slack,electrical,clocks --out $(BUILD)/signoff-engine-timing
@@ -402,7 +402,7 @@ scan-sim-top-broken: $(TOP_SCAN_NETLIST) $(ENGINE_SCAN_NETLIST)
 
 # Whole sign-off of both levels and the project's own checks, outside CI
 signoff-top: final-top
-	signoff run signoff/doa_top.toml --out $(BUILD)/signoff/doa_top
+	signoff run signoff/doa_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doa_top
 
 OWN_CHECKS = flat-timing floorplan-rules-engine floorplan-rules-broken slvt-synth slvt-routed channels-top scan-segments-top \
              power-sources-check standby-sim reset-sim scan-sim-engine scan-sim-engine-broken scan-sim-top \
@@ -412,7 +412,11 @@ OWN_CHECKS = flat-timing floorplan-rules-engine floorplan-rules-broken slvt-synt
 signoff: route-engine
 	TOP_NETLIST=$(TOP)/final.v bash tests/ci_checks.sh signoff-engine final-top signoff-top $(OWN_CHECKS)
 
-.PHONY: signoff-top signoff
+# Release run: the same with sign-off's release bars, under which nothing may be open
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+.PHONY: signoff-top signoff release
 
 # Flat timing of the top with every engine's own netlist and parasitics
 flat-timing: $(TOP)/final.odb $(ENGINE_BE)/final.odb
