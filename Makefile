@@ -26,7 +26,8 @@ endef
 .PHONY: model-test cases cases-check function-top function-engine floorplan-rules-engine \
         floorplan-rules-broken slvt-synth slvt-routed early-engine-global test
 .PHONY: FORCE all synth-engine synth-top floorplan-engine place-engine ci-engine equivalence-engine \
-        picture-engine cells-engine early-engine early-top bench test clean-engine
+        equivalence-magnitude equivalence-multiplier equivalence-magnitude-broken \
+        equivalence-multiplier-broken picture-engine cells-engine early-engine early-top bench test clean-engine
 
 all: place-engine synth-top
 
@@ -98,6 +99,49 @@ ci-engine: $(ENGINE)/global.odb
 equivalence-engine: $(ENGINE)/global.odb
 	$(EQUIVALENCE) engine $(REAL_BUILD)/engine/equivalence $(ENGINE)/global.v $(BUILD)/synth/engine $(THREADS) $(ENGINE_RTL)
 
+# Equivalence of each lane's arithmetic units
+# A unit is cut out of the synthesized engine netlist at its registers and
+# proved alone against its RTL, with every register brought out as a port, so
+# that each partial product is a compare point of its own.
+LANE_NUMBERS = 0 1 2 3
+MAGNITUDE_REGISTERS = magnitude i_high_high i_high_low i_low_low q_high_high q_high_low q_low_low
+MULTIPLIER_REGISTERS = product_i product_q ii_high ii_low qq_high qq_low iq_high iq_low qi_high qi_low
+
+magnitude_unit = 'g_lane[$(1)].u_lane.u_magnitude.' \
+  -input 'value_i=g_lane[$(1)].u_lane.spectrum_i' -input 'value_q=g_lane[$(1)].u_lane.spectrum_q' \
+  $(foreach register,$(MAGNITUDE_REGISTERS),-output '$(register)=g_lane[$(1)].u_lane.u_magnitude.$(register)')
+multiplier_unit = 'g_lane[$(1)].u_lane.u_multiplier.' \
+  $(foreach operand,operand_a_i operand_a_q operand_b_i operand_b_q,-input '$(operand)=g_lane[$(1)].u_lane.$(operand)') \
+  $(foreach register,$(MULTIPLIER_REGISTERS),-output '$(register)=g_lane[$(1)].u_lane.u_multiplier.$(register)')
+
+equivalence-magnitude: $(addprefix equivalence-magnitude-,$(LANE_NUMBERS))
+equivalence-multiplier: $(addprefix equivalence-multiplier-,$(LANE_NUMBERS))
+
+equivalence-magnitude-%: $(BUILD)/synth/engine/doa_engine.v
+	$(EQUIVALENCE_UNIT) $(REAL_BUILD)/equivalence/magnitude-$* $< doa_magnitude $(THREADS) \
+	  rtl/engine/doa_magnitude.sv $(call magnitude_unit,$*)
+
+equivalence-multiplier-%: $(BUILD)/synth/engine/doa_engine.v
+	$(EQUIVALENCE_UNIT) $(REAL_BUILD)/equivalence/multiplier-$* $< doa_complex_multiplier $(THREADS) \
+	  rtl/engine/doa_complex_multiplier.sv $(call multiplier_unit,$*)
+
+# Check that each proof fails on a wrong copy of its RTL
+# Each copy is wrong for one operand value in 65,536 or more, which random
+# cycles would rarely reach.
+define broken_unit
+	@mkdir -p $(BUILD)/equivalence
+	patch -s -o $(REAL_BUILD)/equivalence/$(2)_broken.sv rtl/engine/$(2).sv tests/cases/equivalence/$(1)_broken.patch
+	! $(EQUIVALENCE_UNIT) $(REAL_BUILD)/equivalence/$(1)-broken $< $(2) $(THREADS) \
+	  $(BUILD)/equivalence/$(2)_broken.sv $(3) > $(BUILD)/equivalence/$(1)-broken.log 2>&1
+	grep 'differs (exit 1)' $(BUILD)/equivalence/$(1)-broken.log
+endef
+
+equivalence-magnitude-broken: $(BUILD)/synth/engine/doa_engine.v
+	$(call broken_unit,magnitude,doa_magnitude,$(call magnitude_unit,0))
+
+equivalence-multiplier-broken: $(BUILD)/synth/engine/doa_engine.v
+	$(call broken_unit,multiplier,doa_complex_multiplier,$(call multiplier_unit,0))
+
 # Early sign-off, each run in its own folder
 early-engine: $(ENGINE)/placed.odb
 	signoff run signoff/doa_engine.toml --early $(ENGINE)/placed.def --out $(BUILD)/signoff-early-engine
@@ -161,7 +205,8 @@ early-engine-global: $(ENGINE)/global.odb
 # The engine is placed globally and checked there, its netlist proved equal to
 # the RTL, and both levels' constraints are held to the limits.
 CI_CHECKS = model-test cases-check function-top function-engine ci-engine equivalence-engine \
-            floorplan-rules-engine floorplan-rules-broken slvt-synth early-engine-global early-top
+            equivalence-magnitude equivalence-multiplier equivalence-magnitude-broken \
+            equivalence-multiplier-broken floorplan-rules-engine floorplan-rules-broken slvt-synth early-engine-global early-top
 
 test:
 	bash tests/ci_checks.sh $(CI_CHECKS)
