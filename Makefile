@@ -151,14 +151,17 @@ early-top: $(BUILD)/synth/top/doa_top.v
 
 # Testbench in the simulator
 # The clock gate wrapper instantiates a kit cell, whose model the kit has.
+# DOA_TB_PROBES adds the power probes on the RTL (tb/doa_tb_probes.sv), which
+# reach inside the design and so are left out of every sign-off build.
+BENCH_DEFINES = -DDOA_TB_PROBES
 KIT_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 $(BUILD)/bench.stamp: FORCE
-	$(call stamp,$(BENCH_FILES))
+	$(call stamp,$(BENCH_FILES) Makefile)
 
 $(BUILD)/bench/Vdoa_tb: $(BUILD)/bench.stamp
 	@mkdir -p $(@D)
-	$(SIMULATOR_BUILD) --top-module doa_tb -Mdir $(@D)/obj -o ../Vdoa_tb $(SIMULATOR_LIBRARY) $(KIT_CELL_MODELS) $(BENCH_FILES)
+	$(SIMULATOR_BUILD) $(BENCH_DEFINES) --top-module doa_tb -Mdir $(@D)/obj -o ../Vdoa_tb $(SIMULATOR_LIBRARY) $(KIT_CELL_MODELS) $(BENCH_FILES)
 
 bench: $(addprefix bench-,$(BENCH_RUNS))
 

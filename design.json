@@ -81,6 +81,7 @@
       "tb/doa_tb_sink.sv",
       "tb/doa_tb_protocol.sv",
       "tb/doa_tb_power.sv",
+      "tb/doa_tb_probes.sv",
       "tb/doa_tb.sv"
     ],
     "inc": [],

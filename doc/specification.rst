@@ -131,6 +131,7 @@ Response fill
    normalized response, with T(0,0) close to 1, so no divider sits in the
    loop. The calibration multiplier's coefficient input is 16 bits wide and
    the table's calibration values and ``psf_scale`` share its binary point.
+   The fill writes each response word once, after the bin's last channel.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -348,7 +349,8 @@ modes                    period   setup uncertainty  hold uncertainty  derate
 
 ``clk`` is the only clock. Each engine's clock pin is driven by a clock gate
 in the top, which is enabled while the sequencer runs the engine and whenever
-``scan_en`` is high. The top's clock tree must
+``scan_en`` is high, and closed at all other times, so an engine's clock
+stands still while its rail is off. The top's clock tree must
 balance the engines' own insertion delay, so that the engine's port
 registers and the stations' registers see the same clock. Flat timing across
 the hierarchy checks this. The engine's timing view gives its insertion delay
@@ -384,7 +386,8 @@ asynchronous one.
      - Driven only by the sequencer. It is held for 16 cycles with the
        engine clock running before the clamps open. It clears the engine's
        control state and its table-valid flag, and leaves the SRAMs as they
-       are.
+       are: from the first clock edge in reset on, no SRAM of the engine is
+       enabled.
 
 The chip reset presets the sequencer's flag that records a low
 ``pwr_good``, so a rail that is already up after a reset is accepted. The

@@ -116,6 +116,60 @@ module doa_tb;
     .pwr_good(pwr_good)
   );
 
+`ifdef DOA_TB_PROBES
+  // Power probes on the RTL (make bench only, see doa_tb_probes.sv). An
+  // engine is off once the rail has been down for six edges in a row (two
+  // to synchronize pwr_good, two to confirm the loss, and the registered
+  // enable), or once pwr_req and pwr_ack have both been low for 24, which
+  // covers a wake of 16 cycles that pwr_req left during its course.
+  int rail_down_edges = 0;
+  int released_edges = 0;
+  logic engine_off;
+
+  assign engine_off = rail_down_edges >= 6 || released_edges >= 24;
+
+  always @(posedge clk) begin
+    rail_down_edges <= (!scan_en && pwr_good === 1'b0) ? rail_down_edges + 1 : 0;
+    released_edges <= (!scan_en && pwr_req === 1'b0 && pwr_ack === 1'b0) ? released_edges + 1 : 0;
+  end
+
+  `define DOA_TB_LANE(E, L) dut.u_engine``E.g_lane[L].u_lane.g_row[0].g_memory
+  `define DOA_TB_PROBE(E) \
+    doa_tb_engine_probe #(.ENGINE(E)) u_probe``E ( \
+      .clk(clk), \
+      .cycle(cycle), \
+      .armed(armed), \
+      .engine_off(engine_off), \
+      .engine_clk(dut.u_clock_gate``E.clk_gated), \
+      .rst(dut.u_engine``E.rst), \
+      .enables({dut.u_engine``E.u_load.u_snapshot0.enable, dut.u_engine``E.u_load.u_snapshot1.enable, \
+                dut.u_engine``E.u_load.u_channel_table.enable, \
+                `DOA_TB_LANE(E, 0).u_spectrum.read_enable, `DOA_TB_LANE(E, 0).u_spectrum.write_enable, \
+                `DOA_TB_LANE(E, 0).u_response.enable, \
+                `DOA_TB_LANE(E, 1).u_spectrum.read_enable, `DOA_TB_LANE(E, 1).u_spectrum.write_enable, \
+                `DOA_TB_LANE(E, 1).u_response.enable, \
+                `DOA_TB_LANE(E, 2).u_spectrum.read_enable, `DOA_TB_LANE(E, 2).u_spectrum.write_enable, \
+                `DOA_TB_LANE(E, 2).u_response.enable, \
+                `DOA_TB_LANE(E, 3).u_spectrum.read_enable, `DOA_TB_LANE(E, 3).u_spectrum.write_enable, \
+                `DOA_TB_LANE(E, 3).u_response.enable}), \
+      .response_write({`DOA_TB_LANE(E, 3).u_response.enable & `DOA_TB_LANE(E, 3).u_response.write_enable, \
+                       `DOA_TB_LANE(E, 2).u_response.enable & `DOA_TB_LANE(E, 2).u_response.write_enable, \
+                       `DOA_TB_LANE(E, 1).u_response.enable & `DOA_TB_LANE(E, 1).u_response.write_enable, \
+                       `DOA_TB_LANE(E, 0).u_response.enable & `DOA_TB_LANE(E, 0).u_response.write_enable}), \
+      .response_address('{`DOA_TB_LANE(E, 0).u_response.address, `DOA_TB_LANE(E, 1).u_response.address, \
+                          `DOA_TB_LANE(E, 2).u_response.address, `DOA_TB_LANE(E, 3).u_response.address}) \
+    );
+
+  `DOA_TB_PROBE(0)
+  `DOA_TB_PROBE(1)
+  `DOA_TB_PROBE(2)
+  `DOA_TB_PROBE(3)
+  `DOA_TB_PROBE(4)
+  `DOA_TB_PROBE(5)
+  `DOA_TB_PROBE(6)
+  `DOA_TB_PROBE(7)
+`endif
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.943;
