@@ -130,7 +130,7 @@ equivalence-multiplier-%: $(BUILD)/synth/engine/doa_engine.v
 # cycles would rarely reach.
 define broken_unit
 	@mkdir -p $(BUILD)/equivalence
-	patch -s -o $(REAL_BUILD)/equivalence/$(2)_broken.sv rtl/engine/$(2).sv tests/cases/equivalence/$(1)_broken.patch
+	patch -s -o $(REAL_BUILD)/equivalence/$(2)_broken.sv rtl/engine/$(2).sv tests/equivalence/$(1)_broken.patch
 	! $(EQUIVALENCE_UNIT) $(REAL_BUILD)/equivalence/$(1)-broken $< $(2) $(THREADS) \
 	  $(BUILD)/equivalence/$(2)_broken.sv $(3) > $(BUILD)/equivalence/$(1)-broken.log 2>&1
 	grep 'differs (exit 1)' $(BUILD)/equivalence/$(1)-broken.log
