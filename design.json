@@ -101,7 +101,8 @@
       "+test=backpressure",
       "+test=fault",
       "+test=sequence",
-      "+test=pacing"
+      "+test=pacing",
+      "+test=cutoff"
     ]
   },
   "spec": "doc/specification.rst",

@@ -52,6 +52,12 @@ module doa_tb;
   // workload holds its first snapshot back until the fill must be over.
   localparam int FILL_ALLOWANCE = 25700;
 
+  // The cutoff run pulses rst_n this long after the table's last beat: 13
+  // cycles to the fill, the fill's 24,576, 10 more to the filters and 24,574
+  // steps of the filter, less the four edges from here to the engines' last
+  // clock edge. The latencies were measured on the RTL.
+  localparam int CUTOFF_CYCLES = 49169;
+
   doa_top dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -609,6 +615,35 @@ module doa_tb;
     wait_results();
   endtask
 
+  // Pulse rst_n so that the engines' last clock edge leaves every matched
+  // filter two channels short of its end. seg0's eight cells are queued
+  // while the response fill runs, so every filter starts as the fill ends,
+  // CUTOFF_CYCLES after the table's last beat is taken.
+  task automatic run_cutoff();
+    int table_cycle;
+    int first_cycle;
+
+    bench_start(0);
+    power_up();
+    load_source(0);
+    load_sink(0);
+    u_source.start();
+    wait_sent();
+    table_cycle = u_source.accepted_cycle[u_source.packet_last[1]];
+    note($sformatf("cutoff: table's last beat taken at cycle %0d", table_cycle));
+
+    // offer seg1, whose table waits at its header
+    load_source(1);
+    u_source.start();
+    while (cycle < table_cycle + CUTOFF_CYCLES) begin
+      @(posedge clk);
+    end
+    reset_pulse(1, first_cycle);
+    note($sformatf("seg1 restarted, first beat taken at cycle %0d", first_cycle));
+    wait_sent();
+    wait_results();
+  endtask
+
   task automatic run_fault();
     int acks;
     int fault_cycle;
@@ -911,6 +946,7 @@ module doa_tb;
       "early": run_early();
       "backpressure": run_backpressure();
       "pacing": run_pacing();
+      "cutoff": run_cutoff();
       "standby": run_standby();
       "reset": run_reset();
       "fault": run_fault();

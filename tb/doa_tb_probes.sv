@@ -1,5 +1,6 @@
 // Power probes inside the design
-// Compiled only with DOA_TB_PROBES, which make bench defines. They reach
+
+// Compile only with DOA_TB_PROBES, which make bench defines. They reach
 // inside dut by name, so the sign-off bench, the gate-level runs and the
 // mutant runs on a flattened copy leave them out.
 `ifdef DOA_TB_PROBES
