@@ -15,6 +15,7 @@ SIMULATOR_LIBRARY = -v
 # Equivalence
 EQUIVALENCE = tclsh tools/eqcheck.tcl
 EQUIVALENCE_UNIT = tclsh tools/eqcheck_unit.tcl
+MUTANT_PROOF = tclsh tools/mutant_proof.tcl
 
 # Versions, for the stage stamps
 TOOL_VERSIONS = $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1)
