@@ -185,6 +185,24 @@ function-top:
 function-engine:
 	signoff run signoff/doa_engine.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function-engine
 
+# Mutants of the top that no port shows, proved equal to the design
+MUTANT_PROOFS = 24 90
+
+proof-mutants: $(addprefix proof-mutant-,$(MUTANT_PROOFS))
+
+proof-mutant-%:
+	$(MUTANT_PROOF) $* $(REAL_BUILD)/mutant_proofs/$* $(THREADS)
+
+# Check that each proof finds the difference of a change that the ports show
+proof-mutants-broken:
+	@mkdir -p $(BUILD)/mutant_proofs
+	$(MUTANT_PROOF) 24-broken $(REAL_BUILD)/mutant_proofs/24-broken $(THREADS) | tee $(BUILD)/mutant_proofs/24-broken.log
+	grep -q "against the design: not proved (exit 1)" $(BUILD)/mutant_proofs/24-broken.log
+	$(MUTANT_PROOF) 90-broken $(REAL_BUILD)/mutant_proofs/90-broken $(THREADS) | tee $(BUILD)/mutant_proofs/90-broken.log
+	grep -q "against the design: not proved (exit 1)" $(BUILD)/mutant_proofs/90-broken.log
+
+.PHONY: proof-mutants proof-mutants-broken
+
 # Floorplan and scan rules
 floorplan-rules-engine: $(ENGINE)/placed.odb
 	DEF=$(ENGINE)/placed.def openroad -no_splash -exit flow/checks/floorplan_rules.tcl
