@@ -225,7 +225,8 @@ early-engine-global: $(ENGINE)/global.odb
 # Continuous integration
 # The engine is placed globally and checked there, its netlist proved equal to
 # the RTL, and both levels' constraints are held to the limits.
-CI_CHECKS = model-test cases-check function-top function-engine ci-engine equivalence-engine \
+CI_CHECKS = model-test cases-check bench function-top function-engine proof-mutants proof-mutants-broken \
+            ci-engine equivalence-engine \
             equivalence-magnitude equivalence-multiplier equivalence-magnitude-broken \
             equivalence-multiplier-broken floorplan-rules-engine floorplan-rules-broken slvt-synth early-engine-global early-top
 
