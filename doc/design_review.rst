@@ -103,7 +103,11 @@ eased. A row is planned until the test or run that covers it has passed.
      - Lane multipliers are at most 32 x 16 and serve both the matched
        filter and the subtraction. The budget counts the hold buffers.
      - cell count by unit after the first synthesis, placed engine's count
-     - open: 44,729 cells against 26,000 (run 001)
+     - closed: the estimate left out the exact-magnitude squarers (11,071
+       cells), so the engine is 44,729 cells at synthesis and 51,801 placed,
+       with 3,014 hold buffers, and the top 10,033 placed. The
+       specification's Size section states the corrected plan by unit
+       (run 001, placed counts from the layouts of run 014). ``LANES`` stays at 4.
    * - DR-12
      - At 1.25 times the load the SRAMs alone draw about 7.4 mW for each
        VDD_AE bump, which put the top's drop near 2.4% against its share of

@@ -14,10 +14,9 @@ Eight identical engines do the work, and an always-on top parses the input
 stream, hands each snapshot to an engine, merges the targets and sequences
 the engine rail. The block is built in ASAP7 at 1.06 GHz as two levels: the
 hardened partition ``doa_engine``, placed eight times, and the top
-``doa_top``. The plan estimated about 26,000 placed cells in each engine and
-12,000 in the top. The first synthesis gave 44,729 cells in each engine and
-5,275 in the top (the floorplan section explains the difference), with 88
-SRAM macros, all of them in the engines.
+``doa_top``. Each engine has 44,729 cells at synthesis and 51,801 placed,
+the top 5,275 and 10,033, and the whole design 424,441 placed cells with 88
+SRAM macros, all of them in the engines (see `Size`_).
 
 What you see at the ports and registers, the packet formats and the
 arithmetic that decides every output bit are given in the `interface
@@ -199,6 +198,99 @@ more pipelining cannot shorten it.
 
 The magnitude is the exact ``I*I + Q*Q`` of the interface document. It takes
 two stages, and the threshold is compared in the same units.
+
+Size
+----
+
+The plan estimated about 26,000 cells in each engine and 12,000 in the top,
+about 220,000 in all. That estimate left out the exact magnitude: the
+``I*I + Q*Q`` of each lane needs two 32-bit squarers, which take 11,071 cells
+in each engine. The lanes themselves, each with its complex multiplier of at
+most 32 x 16 bits that serves both the matched filter and the subtraction,
+take a further 26,259. ``LANES`` stays at 4, since it is the only count that
+meets the 25,700-cycle limit (see `Cycle budget`_). Neither level is padded
+or cut to approach the estimate.
+
+.. list-table:: Engine cells at synthesis, by unit
+   :header-rows: 1
+   :widths: 50 20
+
+   * - unit
+     - cells
+   * - lanes 0 to 3 (multiply-accumulate, subtraction, row rotate)
+     - 6,445, 6,443, 6,503 and 6,868
+   * - magnitude squarers, four lanes
+     - 11,071
+   * - calibration multiplier
+     - 2,555
+   * - twiddle generator
+     - 413
+   * - snapshot load
+     - 756
+   * - peak search
+     - 1,126
+   * - loop and stage control
+     - 707
+   * - target buffer
+     - 1,081
+   * - port registers and other
+     - 761
+   * - total
+     - 44,729
+
+.. list-table:: Top cells at synthesis, by unit
+   :header-rows: 1
+   :widths: 50 20
+
+   * - unit
+     - cells
+   * - stations, four
+     - 2,588
+   * - dispatch
+     - 692
+   * - gates into the engines (broadcast and clamps)
+     - 592
+   * - merge
+     - 355
+   * - ingress parser
+     - 323
+   * - configuration registers
+     - 291
+   * - clock gates and their enables
+     - 264
+   * - power sequencer and synchronizers
+     - 97
+   * - other
+     - 73
+   * - total
+     - 5,275
+
+Each gate is counted with the first register or macro whose input cone takes
+it in (``make synth-engine`` and ``make synth-top`` print these tables).
+Sign-off counts 44,718 and 5,267 cells, since it leaves out a few cells that
+drive constants.
+
+.. list-table:: Placed cells, without fill, tap cells and macros
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - level
+     - placed cells
+     - of which added in layout
+   * - ``doa_engine``
+     - 51,801
+     - 3,014 hold buffers, 3,253 repair buffers, 294 remapped gates, 562
+       clock buffers and 211 port buffers
+   * - ``doa_top``
+     - 10,033
+     - 1,061 hold buffers, 3,350 repair and slew buffers, 211 clock
+       buffers and 137 port buffers
+   * - whole design, eight engines and the top
+     - 424,441
+     -
+
+The placed counts come from the final layouts of the sign-off runs in the run
+table (``placed_cells``).
 
 Memories
 --------

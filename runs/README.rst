@@ -211,3 +211,27 @@ is an estimate.
      - n/a
      - n/a
      - ``pacing`` run catches engine mutant 16; six argued equivalent
+   * - 016
+     - both
+     - mutant checks
+     - c5b7d8a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``cutoff`` run catches top 91; top 24 and 90 proved equal; three
+       power mutants caught by the probes of ``make bench`` only
+   * - 017
+     - engine
+     - unit equivalence
+     - 0856a56
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - magnitude and complex multiplier of every lane proved register by
+       register; 170 of sign-off's random points left
