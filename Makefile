@@ -491,3 +491,245 @@ flat-timing: $(TOP)/final.odb $(ENGINE_BE)/final.odb
 	TOP_DIR=$(TOP) ENGINE_DIR=$(ENGINE_BE) CORNER=ff REPORT=$(TOP)/flat_timing.ff.rpt $(LAYOUT) flow/checks/flat_timing.tcl
 
 .PHONY: flat-timing
+
+# Hand-off views of both levels
+# The views are taken from the routed databases and the sign-off runs as they
+# stand, and never start the layout, so run route-engine, final-top and both
+# sign-off runs first. Name the run with HANDOFF_RUN, for the manifests.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_ENGINE := $(HANDOFF)/doa_engine
+HANDOFF_TOP := $(HANDOFF)/doa_top
+HANDOFF_CHECKS := $(HANDOFF)/checks
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift standby
+HANDOFF_RUN ?=
+OPENROAD = openroad -threads $(THREADS) -no_splash -exit
+STA = sta -no_splash -exit
+upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+mode_of = $(word 1,$(subst ., ,$(1)))
+corner_of = $(word 2,$(subst ., ,$(1)))
+mode_corners = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
+
+# Check that the layout and sign-off have run
+handoff-inputs:
+	@for file in $(ENGINE_BE)/final.odb $(ENGINE_BE)/final.def $(ENGINE_BE)/final.gds $(ENGINE_BE)/doa_engine.lef \
+	  $(addprefix $(ENGINE_BE)/doa_engine_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
+	  $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/bumps.tsv \
+	  $(BUILD)/signoff/doa_engine/report.json $(BUILD)/signoff/doa_top/report.json; do \
+	  test -s $$file || { echo "handoff: $$file is missing, so the layout or sign-off has not run"; exit 1; }; \
+	done
+	@echo "handoff: routed databases and sign-off reports found"
+
+# Netlists and parasitics from the hand-off DEF
+# The router's own extraction gives net capacitances up to three times
+# OpenROAD's, which sign-off times with, so both levels are extracted in
+# OpenROAD. The kit has one set of rules, so the corners share one extraction.
+$(HANDOFF_ENGINE)/doa_engine.v: $(ENGINE_BE)/final.def flow/handoff/export.tcl flow/common/platform.tcl | handoff-inputs
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	cp $< $(@D)/doa_engine.def
+	DESIGN=doa_engine HANDOFF_DIR=$(@D) $(OPENROAD) flow/handoff/export.tcl > $(HANDOFF_LOGS)/export_doa_engine.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/export_doa_engine.log; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do cp $(@D)/doa_engine.spef $(@D)/doa_engine.$$corner.spef; done
+	rm $(@D)/doa_engine.spef
+
+$(HANDOFF_TOP)/doa_top.v: $(TOP)/final.def flow/handoff/export.tcl flow/common/platform.tcl | handoff-inputs
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	cp $< $(@D)/doa_top.def
+	DESIGN=doa_top HANDOFF_DIR=$(@D) ENGINE_LEF=$(ENGINE_BE)/doa_engine.lef $(OPENROAD) flow/handoff/export.tcl \
+	  > $(HANDOFF_LOGS)/export_doa_top.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/export_doa_top.log; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do cp $(@D)/doa_top.spef $(@D)/doa_top.$$corner.spef; done
+	rm $(@D)/doa_top.spef
+
+# Engine database, layout and timing views as the flow wrote them
+handoff-engine-copies: $(HANDOFF_ENGINE)/doa_engine.v
+	cp $(ENGINE_BE)/final.odb $(HANDOFF_ENGINE)/doa_engine.odb
+	cp $(ENGINE_BE)/final.gds $(HANDOFF_ENGINE)/doa_engine.gds
+	cp $(ENGINE_BE)/doa_engine.lef $(HANDOFF_ENGINE)/doa_engine.lef
+	for corner in $(HANDOFF_CORNERS); do cp $(ENGINE_BE)/doa_engine_$$corner.lib $(HANDOFF_ENGINE)/; done
+
+# Top database, layout, power intent, bumps and IR maps
+handoff-top-copies: $(HANDOFF_TOP)/doa_top.v
+	cp $(TOP)/final.odb $(HANDOFF_TOP)/doa_top.odb
+	cp $(TOP)/final.gds $(HANDOFF_TOP)/doa_top.gds
+	cp power/doa_top.upf power/doa_engine.upf $(HANDOFF_TOP)/
+	cp $(TOP)/bumps.tsv $(HANDOFF_TOP)/doa_top.bumps.tsv
+	rm -rf $(HANDOFF_TOP)/ir
+	$(PYTHON) flow/checks/ir_map.py $(BUILD)/signoff/doa_engine --level engine --limits signoff/doa_engine.limits.toml \
+	  --out $(HANDOFF_TOP)/ir --summary $(HANDOFF_TOP)/ir/loads.txt
+	$(PYTHON) flow/checks/ir_map.py $(BUILD)/signoff/doa_top --level top --limits signoff/doa_top.limits.toml \
+	  --out $(HANDOFF_TOP)/ir --summary $(HANDOFF_TOP)/ir/loads.txt --append
+
+.PHONY: handoff-inputs handoff-engine-copies handoff-top-copies
+
+# Kit sequential views for the timing sessions
+# Sign-off times through every clock gate, whatever its enable, so the
+# sessions read copies whose gates pass every edge.
+GATE_VIEWS := $(HANDOFF_CHECKS)/liberty
+KIT_SEQUENTIAL = $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(GATE_VIEWS)/done: flow/handoff/clock_gate_views.py
+	$(PYTHON) flow/handoff/clock_gate_views.py $(KIT_SEQUENTIAL) --out $(@D)
+	touch $@
+
+# Stand-alone constraints, one file a mode and corner
+$(HANDOFF_ENGINE)/doa_engine.%.sdc: $(HANDOFF_ENGINE)/doa_engine.v flow/handoff/constraints.tcl flow/handoff/kit_views.tcl \
+                                   $(GATE_VIEWS)/done $(wildcard constraints/doa_engine.*.sdc)
+	GATE_VIEWS=$(GATE_VIEWS) DESIGN=doa_engine MODE=$(call mode_of,$*) CORNER=$(call upper,$(call corner_of,$*)) HANDOFF_DIR=$(@D) \
+	  $(OPENROAD) flow/handoff/constraints.tcl > $(HANDOFF_LOGS)/sdc_doa_engine.$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/sdc_doa_engine.$*.log; exit 1; }
+	@tail -1 $(HANDOFF_LOGS)/sdc_doa_engine.$*.log
+
+$(HANDOFF_TOP)/doa_top.%.sdc: $(HANDOFF_TOP)/doa_top.v flow/handoff/constraints.tcl flow/handoff/kit_views.tcl \
+                             $(GATE_VIEWS)/done $(wildcard constraints/doa_top.*.sdc) | handoff-engine-copies
+	GATE_VIEWS=$(GATE_VIEWS) DESIGN=doa_top MODE=$(call mode_of,$*) CORNER=$(call upper,$(call corner_of,$*)) HANDOFF_DIR=$(@D) \
+	  ENGINE_VIEWS=$(HANDOFF_ENGINE) $(OPENROAD) flow/handoff/constraints.tcl > $(HANDOFF_LOGS)/sdc_doa_top.$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/sdc_doa_top.$*.log; exit 1; }
+	@tail -1 $(HANDOFF_LOGS)/sdc_doa_top.$*.log
+
+# Top abstract and timing views
+$(HANDOFF_TOP)/doa_top.lef: $(HANDOFF_TOP)/doa_top.v flow/handoff/abstract.tcl flow/handoff/bump_pins.py | handoff-top-copies
+	@mkdir -p $(HANDOFF_CHECKS)
+	DATABASE=$(HANDOFF_TOP)/doa_top.odb LEF=$(HANDOFF_CHECKS)/doa_top.abstract.lef $(LAYOUT) -log $(HANDOFF_LOGS)/abstract.log \
+	  flow/handoff/abstract.tcl > /dev/null
+	$(PYTHON) flow/handoff/bump_pins.py --abstract $(HANDOFF_CHECKS)/doa_top.abstract.lef --def $(HANDOFF_TOP)/doa_top.def \
+	  --bumps $(HANDOFF_TOP)/doa_top.bumps.tsv --out $@
+
+$(HANDOFF_TOP)/doa_top_%.lib: $(HANDOFF_TOP)/doa_top.func.%.sdc flow/handoff/liberty.tcl | handoff-top-copies
+	@mkdir -p $(HANDOFF_CHECKS)
+	GATE_VIEWS=$(GATE_VIEWS) DATABASE=$(HANDOFF_TOP)/doa_top.odb CORNER=$(call upper,$*) HANDOFF_DIR=$(HANDOFF_TOP) ENGINE_VIEWS=$(HANDOFF_ENGINE) \
+	  SCRATCH=$(HANDOFF_CHECKS) $(LAYOUT) -log $(HANDOFF_LOGS)/liberty_$*.log flow/handoff/liberty.tcl > /dev/null
+	@tail -1 $(HANDOFF_LOGS)/liberty_$*.log
+
+handoff-views: handoff-engine-copies handoff-top-copies \
+               $(foreach run,$(mode_corners),$(HANDOFF_ENGINE)/doa_engine.$(run).sdc $(HANDOFF_TOP)/doa_top.$(run).sdc) \
+               $(HANDOFF_TOP)/doa_top.lef $(addprefix $(HANDOFF_TOP)/doa_top_,$(addsuffix .lib,$(HANDOFF_CORNERS)))
+
+# Read the timing views back
+# Each level is timed from its hand-off netlist, parasitics and constraints
+# alone, with the kit's Liberty (and, at the top, the engine's hand-off
+# views), and must give sign-off's setup and hold slacks within 1 ps.
+$(HANDOFF_CHECKS)/doa_engine.%.tsv: $(HANDOFF_ENGINE)/doa_engine.%.sdc flow/handoff/timing.tcl flow/handoff/slacks.tcl
+	@mkdir -p $(@D)
+	GATE_VIEWS=$(GATE_VIEWS) DESIGN=doa_engine MODE=$(call mode_of,$*) CORNER=$(call upper,$(call corner_of,$*)) HANDOFF_DIR=$(HANDOFF_ENGINE) \
+	  RESULT=$@ $(STA) flow/handoff/timing.tcl > $(HANDOFF_LOGS)/timing_doa_engine.$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/timing_doa_engine.$*.log; exit 1; }
+
+$(HANDOFF_CHECKS)/doa_top.%.tsv: $(HANDOFF_TOP)/doa_top.%.sdc flow/handoff/timing.tcl flow/handoff/slacks.tcl
+	@mkdir -p $(@D)
+	GATE_VIEWS=$(GATE_VIEWS) DESIGN=doa_top MODE=$(call mode_of,$*) CORNER=$(call upper,$(call corner_of,$*)) HANDOFF_DIR=$(HANDOFF_TOP) \
+	  ENGINE_VIEWS=$(HANDOFF_ENGINE) RESULT=$@ $(STA) flow/handoff/timing.tcl > $(HANDOFF_LOGS)/timing_doa_top.$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/timing_doa_top.$*.log; exit 1; }
+
+ENGINE_READBACK = $(foreach run,$(mode_corners),$(HANDOFF_CHECKS)/doa_engine.$(run).tsv)
+TOP_READBACK = $(foreach run,$(mode_corners),$(HANDOFF_CHECKS)/doa_top.$(run).tsv)
+
+handoff-timing: $(ENGINE_READBACK) $(TOP_READBACK)
+	$(PYTHON) flow/handoff/compare_slack.py $(ENGINE_READBACK) --level doa_engine \
+	  --report $(BUILD)/signoff/doa_engine/report.json --modes $(HANDOFF_MODES) --corners $(call upper,$(HANDOFF_CORNERS))
+	$(PYTHON) flow/handoff/compare_slack.py $(TOP_READBACK) --level doa_top \
+	  --report $(BUILD)/signoff/doa_top/report.json --modes $(HANDOFF_MODES) --corners $(call upper,$(HANDOFF_CORNERS))
+
+# Time the top's Liberty views at the port budgets
+# A chip that gives the block exactly its budgets must see no negative slack.
+$(HANDOFF_CHECKS)/budget.%.tsv: $(HANDOFF_TOP)/doa_top_%.lib flow/handoff/budget_wrapper.py flow/handoff/budget_timing.tcl
+	$(PYTHON) flow/handoff/budget_wrapper.py --netlist $(HANDOFF_TOP)/doa_top.v --sdc $(HANDOFF_TOP)/doa_top.func.$*.sdc \
+	  --out $(HANDOFF_CHECKS)/budget.$*
+	CORNER=$(call upper,$*) LIBERTY=$< WRAPPER=$(HANDOFF_CHECKS)/budget.$* RESULT=$@ $(STA) flow/handoff/budget_timing.tcl \
+	  > $(HANDOFF_LOGS)/budget_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/budget_$*.log; exit 1; }
+	cat $@
+
+handoff-budgets: $(addprefix $(HANDOFF_CHECKS)/budget.,$(addsuffix .tsv,$(HANDOFF_CORNERS)))
+	$(PYTHON) flow/handoff/compare_slack.py $^ --level doa_top --report $(BUILD)/signoff/doa_top/report.json \
+	  --modes func --corners $(call upper,$(HANDOFF_CORNERS)) --at-least 0
+
+# Read the databases, physical netlists and abstracts back
+handoff-layout: handoff-views
+	DESIGN=doa_engine HANDOFF_DIR=$(HANDOFF_ENGINE) $(LAYOUT) flow/handoff/database.tcl | grep 'doa_engine'
+	DESIGN=doa_top HANDOFF_DIR=$(HANDOFF_TOP) $(LAYOUT) flow/handoff/database.tcl | grep 'doa_top'
+	DESIGN=doa_engine HANDOFF_DIR=$(HANDOFF_ENGINE) $(OPENROAD) flow/handoff/netlist.tcl > $(HANDOFF_LOGS)/netlist_doa_engine.log 2>&1 \
+	  || { tail -5 $(HANDOFF_LOGS)/netlist_doa_engine.log; exit 1; }
+	grep 'doa_engine netlist' $(HANDOFF_LOGS)/netlist_doa_engine.log
+	DESIGN=doa_top HANDOFF_DIR=$(HANDOFF_TOP) ENGINE_LEF=$(HANDOFF_ENGINE)/doa_engine.lef $(OPENROAD) flow/handoff/netlist.tcl \
+	  > $(HANDOFF_LOGS)/netlist_doa_top.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/netlist_doa_top.log; exit 1; }
+	grep 'doa_top netlist' $(HANDOFF_LOGS)/netlist_doa_top.log
+	$(PYTHON_EXE) flow/handoff/check_abstract.py --lef $(HANDOFF_ENGINE)/doa_engine.lef --gds $(HANDOFF_ENGINE)/doa_engine.gds \
+	  --cell doa_engine --def $(HANDOFF_ENGINE)/doa_engine.def
+	$(PYTHON_EXE) flow/handoff/check_abstract.py --lef $(HANDOFF_TOP)/doa_top.lef --gds $(HANDOFF_TOP)/doa_top.gds \
+	  --cell doa_top --def $(HANDOFF_TOP)/doa_top.def
+
+# Manifests, written last
+# The run's name is checked first, so that a run without one stops at once.
+handoff-run-name:
+	@test -n "$(HANDOFF_RUN)" || { echo "handoff: name the run, as in make handoff HANDOFF_RUN=018"; exit 1; }
+
+handoff: handoff-run-name handoff-views handoff-timing handoff-budgets handoff-layout
+	$(PYTHON) flow/handoff/manifest.py $(HANDOFF_ENGINE) --run $(HANDOFF_RUN)
+	$(PYTHON) flow/handoff/manifest.py $(HANDOFF_TOP) --run $(HANDOFF_RUN)
+
+.PHONY: handoff handoff-run-name handoff-views handoff-timing handoff-budgets handoff-layout
+
+# Check that the read-backs fail on damaged copies
+# Each check reads one damaged copy beside intact views and must fail on it:
+# the engine's functional constraints with 12 ps more setup uncertainty, its
+# abstract with a moved pin and with a wider outline, the top's abstract with
+# a bump shape moved onto the other rail, the engine's DEF with a wider die,
+# its physical netlist without one filler, and the top's slow Liberty view
+# with a setup 300 ps later on one input.
+HANDOFF_BROKEN := $(HANDOFF)/broken
+BROKEN_ENGINE := $(HANDOFF_BROKEN)/doa_engine
+
+handoff-broken: handoff-views $(HANDOFF_CHECKS)/budget.ss.tsv
+	rm -rf $(HANDOFF_BROKEN)
+	mkdir -p $(BROKEN_ENGINE)
+	for view in doa_engine.v doa_engine.ss.spef doa_engine.odb doa_engine.def; do \
+	  ln -s $(abspath $(HANDOFF_ENGINE))/$$view $(BROKEN_ENGINE)/; done
+	@echo "handoff-broken: constraints"
+	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_ENGINE)/doa_engine.func.ss.sdc $(BROKEN_ENGINE)/doa_engine.func.ss.sdc \
+	  --setup-uncertainty 40
+	GATE_VIEWS=$(GATE_VIEWS) DESIGN=doa_engine MODE=func CORNER=SS HANDOFF_DIR=$(BROKEN_ENGINE) RESULT=$(HANDOFF_BROKEN)/doa_engine.func.ss.tsv \
+	  $(STA) flow/handoff/timing.tcl > $(HANDOFF_BROKEN)/timing.log 2>&1 || { tail -20 $(HANDOFF_BROKEN)/timing.log; exit 1; }
+	! $(PYTHON) flow/handoff/compare_slack.py $(HANDOFF_BROKEN)/doa_engine.func.ss.tsv --level doa_engine \
+	  --report $(BUILD)/signoff/doa_engine/report.json --modes func --corners SS > $(HANDOFF_BROKEN)/timing.compare.log
+	cat $(HANDOFF_BROKEN)/timing.compare.log
+	grep -q '^setup/func/SS .* FAIL$$' $(HANDOFF_BROKEN)/timing.compare.log
+	@echo "handoff-broken: abstract"
+	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_ENGINE)/doa_engine.lef $(HANDOFF_BROKEN)/moved_pin.lef --move-pin 'load_data[0]'
+	! $(PYTHON_EXE) flow/handoff/check_abstract.py --lef $(HANDOFF_BROKEN)/moved_pin.lef --gds $(HANDOFF_ENGINE)/doa_engine.gds \
+	  --cell doa_engine > $(HANDOFF_BROKEN)/moved_pin.log
+	tail -2 $(HANDOFF_BROKEN)/moved_pin.log
+	grep -q '^FAIL load_data\[0\]: M5 .* has no matching shape' $(HANDOFF_BROKEN)/moved_pin.log
+	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_ENGINE)/doa_engine.lef $(HANDOFF_BROKEN)/wide.lef --widen 0.054
+	! $(PYTHON_EXE) flow/handoff/check_abstract.py --lef $(HANDOFF_BROKEN)/wide.lef --gds $(HANDOFF_ENGINE)/doa_engine.gds \
+	  --cell doa_engine > $(HANDOFF_BROKEN)/wide.log
+	tail -2 $(HANDOFF_BROKEN)/wide.log
+	grep -q '^FAIL outline:' $(HANDOFF_BROKEN)/wide.log
+	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_TOP)/doa_top.lef $(HANDOFF_BROKEN)/bump.lef --shift-bump VDD_AE 2.7
+	! $(PYTHON_EXE) flow/handoff/check_abstract.py --lef $(HANDOFF_BROKEN)/bump.lef --gds $(HANDOFF_TOP)/doa_top.gds \
+	  --cell doa_top --def $(HANDOFF_TOP)/doa_top.def > $(HANDOFF_BROKEN)/bump.log
+	tail -2 $(HANDOFF_BROKEN)/bump.log
+	grep -q '^FAIL VDD_AE: M9 .* lies off the straps of VDD_AE' $(HANDOFF_BROKEN)/bump.log
+	@echo "handoff-broken: database"
+	rm $(BROKEN_ENGINE)/doa_engine.def
+	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_ENGINE)/doa_engine.def $(BROKEN_ENGINE)/doa_engine.def --widen-die 1000
+	! DESIGN=doa_engine HANDOFF_DIR=$(BROKEN_ENGINE) $(LAYOUT) flow/handoff/database.tcl > $(HANDOFF_BROKEN)/database.log 2>&1
+	grep doa_engine $(HANDOFF_BROKEN)/database.log | tail -2
+	grep -q '^doa_engine DIEAREA .* FAIL$$' $(HANDOFF_BROKEN)/database.log
+	@echo "handoff-broken: physical netlist"
+	rm $(BROKEN_ENGINE)/doa_engine.def
+	ln -s $(abspath $(HANDOFF_ENGINE))/doa_engine.def $(BROKEN_ENGINE)/
+	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_ENGINE)/doa_engine.physical.v $(BROKEN_ENGINE)/doa_engine.physical.v --drop-filler
+	! DESIGN=doa_engine HANDOFF_DIR=$(BROKEN_ENGINE) $(OPENROAD) flow/handoff/netlist.tcl > $(HANDOFF_BROKEN)/netlist.log 2>&1
+	grep 'doa_engine netlist' $(HANDOFF_BROKEN)/netlist.log
+	grep -q '^doa_engine netlist: FAIL, FILLER' $(HANDOFF_BROKEN)/netlist.log
+	@echo "handoff-broken: top Liberty at the port budgets"
+	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_TOP)/doa_top_ss.lib $(HANDOFF_BROKEN)/doa_top_ss.lib --late-setup 's_axis_tdata[20]' 300
+	CORNER=SS LIBERTY=$(HANDOFF_BROKEN)/doa_top_ss.lib WRAPPER=$(HANDOFF_CHECKS)/budget.ss RESULT=$(HANDOFF_BROKEN)/budget.ss.tsv \
+	  $(STA) flow/handoff/budget_timing.tcl > $(HANDOFF_BROKEN)/budget.log 2>&1 || { tail -20 $(HANDOFF_BROKEN)/budget.log; exit 1; }
+	! $(PYTHON) flow/handoff/compare_slack.py $(HANDOFF_BROKEN)/budget.ss.tsv --level doa_top \
+	  --report $(BUILD)/signoff/doa_top/report.json --modes func --corners SS --at-least 0 > $(HANDOFF_BROKEN)/budget.compare.log
+	cat $(HANDOFF_BROKEN)/budget.compare.log
+	grep -q '^setup/func/SS .* FAIL$$' $(HANDOFF_BROKEN)/budget.compare.log
+	@echo "handoff-broken: every read-back failed on its damaged copy, as it must"
+
+.PHONY: handoff-broken

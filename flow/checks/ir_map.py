@@ -380,6 +380,8 @@ def main():
     parser.add_argument("--level", required=True, help="level in the pictures' names, such as engine or top")
     parser.add_argument("--limits", type=Path, required=True, help="the level's limits file")
     parser.add_argument("--out", type=Path, default=Path("doc/pictures"))
+    parser.add_argument("--summary", type=Path, help="also write each map's load and factor to this file")
+    parser.add_argument("--append", action="store_true", help="add to the summary in place of starting it")
     arguments = parser.parse_args()
 
     # Find the nets
@@ -444,6 +446,20 @@ def main():
               f"{rail['volts']:.2f} V at ({x:.2f}, {y:.2f}) {rail['names'][worst]}, {len(rail['drops']):,} points; "
               f"{LOAD_FACTOR:g} x load {LOAD_FACTOR * worst_pct:.3f}% against {LOAD_FACTOR * limit:.2f}%; "
               f"{picture} {picture.stat().st_size // 1024} KB")
+
+    # Note the load and factor of each map
+    if arguments.summary:
+        new = not arguments.append or not arguments.summary.exists()
+        with arguments.summary.open("w" if new else "a") as summary:
+            if new:
+                summary.write("level\tnet\tsupply_v\tload_mw\tload_factor\tworst_drop_mv\tworst_drop_pct\t"
+                              "scaled_drop_pct\tmap\n")
+            for rail in rails:
+                drop = rail["drops"][rail["worst"]]
+                summary.write(f"{arguments.level}\t{rail['net']}\t{rail['volts']:.2f}\t{rail['load_watts'] * 1e3:.1f}\t"
+                              f"{LOAD_FACTOR:g}\t{drop * 1e3:.2f}\t{100 * drop / rail['volts']:.3f}\t"
+                              f"{LOAD_FACTOR * 100 * drop / rail['volts']:.3f}\tir_{arguments.level}_{rail['stem']}.png\n")
+        print(f"loads and factor written to {arguments.summary}")
     return 0
 
 
