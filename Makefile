@@ -595,15 +595,26 @@ $(HANDOFF_TOP)/doa_top.lef: $(HANDOFF_TOP)/doa_top.v flow/handoff/abstract.tcl f
 	$(PYTHON) flow/handoff/bump_pins.py --abstract $(HANDOFF_CHECKS)/doa_top.abstract.lef --def $(HANDOFF_TOP)/doa_top.def \
 	  --bumps $(HANDOFF_TOP)/doa_top.bumps.tsv --out $@
 
-$(HANDOFF_TOP)/doa_top_%.lib: $(HANDOFF_TOP)/doa_top.func.%.sdc flow/handoff/liberty.tcl | handoff-top-copies
+# The top's Liberty views (doa_top_ss.lib and so on) hold the port budgets
+# alone, so that the chip closes against the budgets and not against this
+# layout. The layout models beside them hold the routed layout's own timing,
+# and give the budget views their pin loads and output slews.
+LAYOUT_MODELS := $(addprefix $(HANDOFF_TOP)/doa_top_layout_,$(addsuffix .lib,$(HANDOFF_CORNERS)))
+BUDGET_VIEWS := $(addprefix $(HANDOFF_TOP)/doa_top_,$(addsuffix .lib,$(HANDOFF_CORNERS)))
+
+$(LAYOUT_MODELS): $(HANDOFF_TOP)/doa_top_layout_%.lib: $(HANDOFF_TOP)/doa_top.func.%.sdc flow/handoff/liberty.tcl | handoff-top-copies
 	@mkdir -p $(HANDOFF_CHECKS)
 	GATE_VIEWS=$(GATE_VIEWS) DATABASE=$(HANDOFF_TOP)/doa_top.odb CORNER=$(call upper,$*) HANDOFF_DIR=$(HANDOFF_TOP) ENGINE_VIEWS=$(HANDOFF_ENGINE) \
 	  SCRATCH=$(HANDOFF_CHECKS) $(LAYOUT) -log $(HANDOFF_LOGS)/liberty_$*.log flow/handoff/liberty.tcl > /dev/null
 	@tail -1 $(HANDOFF_LOGS)/liberty_$*.log
 
+$(BUDGET_VIEWS): $(HANDOFF_TOP)/doa_top_%.lib: $(HANDOFF_TOP)/doa_top.func.%.sdc $(HANDOFF_TOP)/doa_top_layout_%.lib \
+                 $(HANDOFF_TOP)/doa_top.v flow/handoff/budget_liberty.py flow/handoff/budget_wrapper.py
+	$(PYTHON) flow/handoff/budget_liberty.py --sdc $< --netlist $(HANDOFF_TOP)/doa_top.v --layout $(word 2,$^) --out $@
+
 handoff-views: handoff-engine-copies handoff-top-copies \
                $(foreach run,$(mode_corners),$(HANDOFF_ENGINE)/doa_engine.$(run).sdc $(HANDOFF_TOP)/doa_top.$(run).sdc) \
-               $(HANDOFF_TOP)/doa_top.lef $(addprefix $(HANDOFF_TOP)/doa_top_,$(addsuffix .lib,$(HANDOFF_CORNERS)))
+               $(HANDOFF_TOP)/doa_top.lef $(LAYOUT_MODELS) $(BUDGET_VIEWS)
 
 # Read the timing views back
 # Each level is timed from its hand-off netlist, parasitics and constraints
@@ -631,16 +642,32 @@ handoff-timing: $(ENGINE_READBACK) $(TOP_READBACK)
 	  --report $(BUILD)/signoff/doa_top/report.json --modes $(HANDOFF_MODES) --corners $(call upper,$(HANDOFF_CORNERS))
 
 # Time the top's Liberty views at the port budgets
-# A chip that gives the block exactly its budgets must see no negative slack.
-$(HANDOFF_CHECKS)/budget.%.tsv: $(HANDOFF_TOP)/doa_top_%.lib flow/handoff/budget_wrapper.py flow/handoff/budget_timing.tcl
-	$(PYTHON) flow/handoff/budget_wrapper.py --netlist $(HANDOFF_TOP)/doa_top.v --sdc $(HANDOFF_TOP)/doa_top.func.$*.sdc \
-	  --out $(HANDOFF_CHECKS)/budget.$*
+# A chip that gives the block exactly its budgets must see every port's
+# slack at zero with the budget view, and no negative slack with the layout
+# model, which shows that the layout honours the budget view.
+$(HANDOFF_CHECKS)/budget.%.sdc: $(HANDOFF_TOP)/doa_top.func.%.sdc $(HANDOFF_TOP)/doa_top.v flow/handoff/budget_wrapper.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/handoff/budget_wrapper.py --netlist $(HANDOFF_TOP)/doa_top.v --sdc $< --out $(HANDOFF_CHECKS)/budget.$*
+
+$(HANDOFF_CHECKS)/budget_view.%.tsv: $(HANDOFF_TOP)/doa_top_%.lib $(HANDOFF_CHECKS)/budget.%.sdc flow/handoff/budget_view_timing.tcl
+	CORNER=$(call upper,$*) LIBERTY=$< WRAPPER=$(HANDOFF_CHECKS)/budget.$* SCRATCH=$(HANDOFF_CHECKS) RESULT=$@ \
+	  $(STA) flow/handoff/budget_view_timing.tcl > $(HANDOFF_LOGS)/budget_view_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/budget_view_$*.log; exit 1; }
+	@tail -1 $(HANDOFF_LOGS)/budget_view_$*.log
+
+$(HANDOFF_CHECKS)/budget.%.tsv: $(HANDOFF_TOP)/doa_top_layout_%.lib $(HANDOFF_CHECKS)/budget.%.sdc flow/handoff/budget_timing.tcl
 	CORNER=$(call upper,$*) LIBERTY=$< WRAPPER=$(HANDOFF_CHECKS)/budget.$* RESULT=$@ $(STA) flow/handoff/budget_timing.tcl \
 	  > $(HANDOFF_LOGS)/budget_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/budget_$*.log; exit 1; }
 	cat $@
 
-handoff-budgets: $(addprefix $(HANDOFF_CHECKS)/budget.,$(addsuffix .tsv,$(HANDOFF_CORNERS)))
-	$(PYTHON) flow/handoff/compare_slack.py $^ --level doa_top --report $(BUILD)/signoff/doa_top/report.json \
+BUDGET_WRAPPERS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/budget.$(corner).sdc)
+BUDGET_VIEW_READBACK = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/budget_view.$(corner).tsv)
+LAYOUT_BUDGET_READBACK = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/budget.$(corner).tsv)
+
+handoff-budgets: $(BUDGET_WRAPPERS) $(BUDGET_VIEW_READBACK) $(LAYOUT_BUDGET_READBACK)
+	$(PYTHON) flow/handoff/check_budget_view.py \
+	  $(foreach corner,$(HANDOFF_CORNERS),--run $(HANDOFF_CHECKS)/budget_view.$(corner).tsv $(HANDOFF_TOP)/doa_top.func.$(corner).sdc)
+	$(PYTHON) flow/handoff/compare_slack.py $(LAYOUT_BUDGET_READBACK) --level doa_top --report $(BUILD)/signoff/doa_top/report.json \
 	  --modes func --corners $(call upper,$(HANDOFF_CORNERS)) --at-least 0
 
 # Read the databases, physical netlists and abstracts back
@@ -674,12 +701,13 @@ handoff: handoff-run-name handoff-views handoff-timing handoff-budgets handoff-l
 # the engine's functional constraints with 12 ps more setup uncertainty, its
 # abstract with a moved pin and with a wider outline, the top's abstract with
 # a bump shape moved onto the other rail, the engine's DEF with a wider die,
-# its physical netlist without one filler, and the top's slow Liberty view
-# with a setup 300 ps later on one input.
+# its physical netlist without one filler, the top's slow layout model with a
+# setup 300 ps later on one input, and its slow budget view with a setup 50 ps
+# later on one input.
 HANDOFF_BROKEN := $(HANDOFF)/broken
 BROKEN_ENGINE := $(HANDOFF_BROKEN)/doa_engine
 
-handoff-broken: handoff-views $(HANDOFF_CHECKS)/budget.ss.tsv
+handoff-broken: handoff-views $(HANDOFF_CHECKS)/budget.ss.sdc $(HANDOFF_CHECKS)/budget.ss.tsv $(HANDOFF_CHECKS)/budget_view.ss.tsv
 	rm -rf $(HANDOFF_BROKEN)
 	mkdir -p $(BROKEN_ENGINE)
 	for view in doa_engine.v doa_engine.ss.spef doa_engine.odb doa_engine.def; do \
@@ -722,9 +750,18 @@ handoff-broken: handoff-views $(HANDOFF_CHECKS)/budget.ss.tsv
 	! DESIGN=doa_engine HANDOFF_DIR=$(BROKEN_ENGINE) $(OPENROAD) flow/handoff/netlist.tcl > $(HANDOFF_BROKEN)/netlist.log 2>&1
 	grep 'doa_engine netlist' $(HANDOFF_BROKEN)/netlist.log
 	grep -q '^doa_engine netlist: FAIL, FILLER' $(HANDOFF_BROKEN)/netlist.log
-	@echo "handoff-broken: top Liberty at the port budgets"
-	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_TOP)/doa_top_ss.lib $(HANDOFF_BROKEN)/doa_top_ss.lib --late-setup 's_axis_tdata[20]' 300
-	CORNER=SS LIBERTY=$(HANDOFF_BROKEN)/doa_top_ss.lib WRAPPER=$(HANDOFF_CHECKS)/budget.ss RESULT=$(HANDOFF_BROKEN)/budget.ss.tsv \
+	@echo "handoff-broken: top budget view at the port budgets"
+	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_TOP)/doa_top_ss.lib $(HANDOFF_BROKEN)/doa_top_ss.lib --late-setup 's_axis_tdata[20]' 50
+	CORNER=SS LIBERTY=$(HANDOFF_BROKEN)/doa_top_ss.lib WRAPPER=$(HANDOFF_CHECKS)/budget.ss SCRATCH=$(HANDOFF_BROKEN) \
+	  RESULT=$(HANDOFF_BROKEN)/budget_view.ss.tsv $(STA) flow/handoff/budget_view_timing.tcl > $(HANDOFF_BROKEN)/budget_view.log 2>&1 \
+	  || { tail -20 $(HANDOFF_BROKEN)/budget_view.log; exit 1; }
+	! $(PYTHON) flow/handoff/check_budget_view.py --run $(HANDOFF_BROKEN)/budget_view.ss.tsv $(HANDOFF_TOP)/doa_top.func.ss.sdc \
+	  > $(HANDOFF_BROKEN)/budget_view.check.log
+	grep -v ' ok$$' $(HANDOFF_BROKEN)/budget_view.check.log
+	grep -qE '^FAIL setup s_axis_tdata\[20\] SS: slack -(49\.99|50\.00)' $(HANDOFF_BROKEN)/budget_view.check.log
+	@echo "handoff-broken: top layout model at the port budgets"
+	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_TOP)/doa_top_layout_ss.lib $(HANDOFF_BROKEN)/doa_top_layout_ss.lib --late-setup 's_axis_tdata[20]' 300
+	CORNER=SS LIBERTY=$(HANDOFF_BROKEN)/doa_top_layout_ss.lib WRAPPER=$(HANDOFF_CHECKS)/budget.ss RESULT=$(HANDOFF_BROKEN)/budget.ss.tsv \
 	  $(STA) flow/handoff/budget_timing.tcl > $(HANDOFF_BROKEN)/budget.log 2>&1 || { tail -20 $(HANDOFF_BROKEN)/budget.log; exit 1; }
 	! $(PYTHON) flow/handoff/compare_slack.py $(HANDOFF_BROKEN)/budget.ss.tsv --level doa_top \
 	  --report $(BUILD)/signoff/doa_top/report.json --modes func --corners SS --at-least 0 > $(HANDOFF_BROKEN)/budget.compare.log

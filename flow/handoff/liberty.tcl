@@ -1,9 +1,9 @@
-# Top timing view of one corner
+# Top layout model of one corner
 
 set corner $::env(CORNER)
 set folder $::env(HANDOFF_DIR)
 set scratch $::env(SCRATCH)
-set name doa_top_[string tolower $corner]
+set name doa_top_layout_[string tolower $corner]
 read_db $::env(DATABASE)
 
 # Load this corner alone
@@ -33,4 +33,4 @@ read_sdc $scratch/$name.model.sdc
 unset_case_analysis [get_ports scan_en]
 
 write_timing_model -library_name $name -cell_name doa_top $folder/$name.lib
-puts "timing view written to $folder/$name.lib"
+puts "layout model written to $folder/$name.lib"
