@@ -107,7 +107,7 @@ eased. A row is planned until the test or run that covers it has passed.
        cells), so the engine is 44,729 cells at synthesis and 51,801 placed,
        with 3,014 hold buffers, and the top 10,033 placed. The
        specification's Size section states the corrected plan by unit
-       (run 001, placed counts from the layouts of run 014). ``LANES`` stays at 4.
+       (run 001, placed counts from run 018). ``LANES`` stays at 4.
    * - DR-12
      - At 1.25 times the load the SRAMs alone draw about 7.4 mW for each
        VDD_AE bump, which put the top's drop near 2.4% against its share of

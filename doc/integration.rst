@@ -27,8 +27,59 @@ ports                                    budget        connect to
 ``scan_en``, ``scan_in``, ``scan_out``   5 ns          tester, ``scan_en`` low in functional use
 =======================================  ============  ==========================================
 
-The block's SDC assumes that every input is driven by
-``BUFx4_ASAP7_75t_R`` and that every output drives 10 fF.
+A budget is the time that your side of the interface may use. An input
+budget of 613 ps means that the block's sign-off assumed the data to arrive
+613 ps after the clock edge at the block's registers, and an output budget
+means that the block delivers its data that long before the next edge at
+your registers. Both count from the mean clock arrival at the block's
+registers (R in `Clock`_). Hold is checked with a minimum delay of 0 on
+every port.
+
+The block was timed with every input driven by ``BUFx4_ASAP7_75t_R`` and
+every output loaded with 10 fF. ``rst_n`` and ``pwr_good`` are taken
+straight to their synchronizers, with at most one period from the pin to the
+first stage.
+
+Clock
+-----
+
+``clk`` is the only clock. Its tree in the top is built of LVT buffers from
+a ``BUFx24`` root at the pin, through ``BUFx12f`` levels along the spine, to
+leaf buffers at the top's registers and to eight clock gates
+(``u_clock_gate0`` to ``u_clock_gate7``), one at each engine's clock pin.
+Each engine has its own LVT tree of about 200 ps at SS and 117 ps at FF,
+and the top's tree is balanced against it, so that the engines' port
+registers and the stations' registers see the same clock.
+
+.. list-table:: Clock arrival after the edge at ``clk``
+   :header-rows: 1
+   :widths: 50 15 15 15
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - reference arrival R of the port budgets (hand-off SDC)
+     - 527 ps
+     - 395 ps
+     - 321 ps
+   * - mean arrival at the top's registers, flat design
+     - 558 ps
+     -
+     - 336 ps
+   * - mean arrival at the engines' registers, flat design
+     - 557 ps
+     -
+     - 346 ps
+
+The port budgets count from R, the mean clock arrival at the top's own
+registers as the top's sign-off computes it with the engines as timing
+views. Each hand-off SDC states R in its header, and the budget views carry
+it in every arc (see `Timing views`_). To use the budgets as they stand,
+clock the registers that talk to the block R after the edge at ``clk``, or
+time your side against the budget views. Sign-off measured 38 ps of skew at
+the top's registers and 23 ps inside an engine, and at most 44 ps of clock
+slew at the typical corner.
 
 Power handshake
 ---------------
@@ -51,6 +102,27 @@ To put the engines in standby:
 2. Wait for ``pwr_ack`` to fall.
 3. Turn VDD_AE off and wait until the rail-off is complete, with
    ``pwr_good`` low.
+
+The sequencer counts these cycles of ``clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - step
+     - cycles
+   * - ``pwr_good`` through its synchronizer
+     - 2
+   * - ``pwr_req`` sampled high, with ``pwr_good`` seen, to ``pwr_ack`` high
+     - 16, with the engine clock running and ``rst`` held throughout
+   * - clamps open and ``rst`` released
+     - at the edge at which ``pwr_ack`` rises
+   * - ``pwr_req`` sampled low to ``pwr_ack`` low
+     - the drain, up to two cells of about 25,600 cycles in each engine
+   * - clamps closed, engine clock stopped and ``rst`` asserted
+     - at the edge at which ``pwr_ack`` falls
+   * - ``pwr_good`` low before a loss is confirmed
+     - two synchronized samples in a row, so at least 3 cycles
 
 Hold ``pwr_req`` low until ``pwr_ack`` has fallen and the rail-off is
 complete. After a chip reset, also hold it low until any rail-off that was in
@@ -87,14 +159,18 @@ You can reset the chip with the rail on. If ``pwr_req`` is still high, the
 block accepts the rail as it is and wakes the engines again at once, and you
 must then write the channel table again.
 
-Clamps
-------
+Clamps and power intent
+-----------------------
 
 Every engine output is ANDed in the top with that engine's clamp enable, so
-an engine that is off reads as all zeros. The clamps are ordinary gates,
-because the library has no isolation cells. The planned UPF describes both
-domains and the clamps. ``scan_en`` also opens the clamps, so scan must be
-applied with VDD_AE on.
+an engine that is off reads as all zeros. The clamps are ordinary gates
+(``u_clamp0`` to ``u_clamp7``), because the library has no isolation cells.
+``power/doa_top.upf`` describes the two domains (``PD_TOP`` on VDD and
+``PD_ENGINE`` on VDD_AE), the supply states and the chip states ``RUN``
+and ``STANDBY``, and describes each clamp as an isolation strategy on the
+existing gates, so no cell is to be inserted for it. ``power/doa_engine.upf``
+gives the engine's single domain. ``scan_en`` also opens the clamps, so scan
+must be applied with VDD_AE on.
 
 Channel table
 -------------
@@ -105,26 +181,206 @@ reset. You must write the channel table after every wake and before any
 snapshot. A snapshot that meets a table that is not valid is answered with a
 refused beat, so the stream does not stall, but its targets are lost.
 
+Scan
+----
+
+Scan shifts at 10 ns (100 MHz) with ``scan_en`` high. ``scan_en`` opens
+every clock gate, including the engine clock gates, and the clamps. The
+block has four chains, from ``scan_in[i]`` to ``scan_out[i]``. Each runs
+through one chain of every engine, in the order ``u_engine0``,
+``u_engine4``, ``u_engine1``, ``u_engine5`` and so on to ``u_engine7``, and
+then through a share of the top's own flops.
+
+==============  ========================  ===============================
+chain           flops                     polarity from input to output
+==============  ========================  ===============================
+0               12,355 (8 x 1,482 + 499)  inverting
+1, 2            12,363 (8 x 1,483 + 499)  inverting
+3               12,364 (8 x 1,483 + 500)  not inverting
+==============  ========================  ===============================
+
+The chains use ``SDFHx1`` flops, whose only output is inverted, so the
+polarity of each chain is given by the project's chain tracer
+(``tests/scan/scan_chains.py``), which also feeds the shift simulation of
+``make scan-sim-top``. Keep ``scan_en`` low in functional use.
+
+Supply and IR drop
+------------------
+
+Supply enters through a 50 um array of 70 bumps with 16 um pads on M9:
+35 on VSS, 28 on VDD_AE over the engines and 7 on VDD over the spine. M8
+and M9 carry both rails, and the bump map in the hand-off folder gives each
+bump's site, net and rail. Static drop at the workload's load, from the
+sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - rail
+     - drop
+     - limit
+     - run
+   * - VDD_AE, bumps to engine pins
+     - 1.42%
+     - 2.0%
+     - 018, top
+   * - VDD_AE, inside an engine
+     - 0.30%
+     - 0.4%
+     - 018, engine
+   * - VDD
+     - 0.40%
+     - 2.0%
+     - 018, top
+   * - VSS
+     - 1.13%
+     - 2.0%
+     - 018, top
+
+The block draws 696 mW at the workload's load, 86.5 mW in each engine of
+which 60.7 mW is in its SRAMs. Static drop is linear in current, so at 1.25
+times the load VDD_AE drops 1.25 x (1.42% + 0.30%) = 2.2% against the 3%
+target. The IR maps in the hand-off folder show each rail at that factor.
+
 Hand-off views
 --------------
 
-The Makefile builds the views below from the routed databases. Figures
-in the timing views rest on SRAM models with a typical view only, so they are
-estimates.
+``make handoff HANDOFF_RUN=NAME`` builds the views below from the routed
+databases and the sign-off runs, one folder a level under
+``build/handoff/``, and reads every view back. It fails if a view is missing
+or a read-back does not agree. ``make handoff-broken`` damages a copy of each
+kind of view and shows that its read-back fails. Each folder has a manifest
+(``manifest.tsv``) with every file's size and SHA-256, the commit, whether
+the tree was clean, and the run that made it.
 
-=========  ===========================================================  =======
-view       contents                                                     status
-=========  ===========================================================  =======
-databases  routed ``doa_engine`` and ``doa_top``                        planned
-GDS        merged layout of the block                                   planned
-LEF        abstract of ``doa_top``                                      planned
-Liberty    ``doa_top`` at the SS, TT and FF corners                     planned
-netlist    final netlists of both levels                                planned
-SPEF       parasitics of both levels                                    planned
-SDC        constraints for ``func``, ``shift`` and ``standby``          planned
-UPF        VDD and VDD_AE, the clamps and the engine rail switch-off    planned
-bump map   the 50 um array with VSS, VDD and VDD_AE bumps               planned
-IR maps    static drop on VDD and VDD_AE at the workload's load         planned
-=========  ===========================================================  =======
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 30 32
 
-None of these views has been built yet.
+   * - view
+     - files
+     - made from
+     - read back
+   * - database
+     - ``LEVEL.odb``, ``LEVEL.def``
+     - the routed database and its DEF
+     - the database is read and its components, pins, nets, special nets
+       and die equal the DEF
+   * - GDS
+     - ``LEVEL.gds``, the top with all eight engines merged
+     - the flow's GDS
+     - against the LEF, next row
+   * - LEF
+     - ``doa_engine.lef``, ``doa_top.lef``
+     - the engine's abstract, and the top's abstract with every used layer
+       blocked, the M8 and M9 supply pins and a pin shape at every bump site
+     - in KLayout, the outline equals the GDS's, every signal pin shape
+       equals a labelled GDS pin shape, and every supply shape lies on its
+       own rail's metal
+   * - Liberty
+     - ``LEVEL_ss.lib``, ``_tt``, ``_ff``, and the top's layout models
+       ``doa_top_layout_ss.lib`` and so on
+     - the engine's views and the top's layout models one corner a session,
+       from the functional constraints without the port drivers, and the
+       top's budget views from its hand-off SDC (see `Timing views`_)
+     - the engine's views serve the top's timing read-back, the top's
+       budget views give every port a slack of 0 within 1 ps at exactly the
+       budgets in a chip-side wrapper, and its layout models meet the
+       budgets there
+   * - netlist
+     - ``LEVEL.v`` and ``LEVEL.physical.v`` (with fill, taps and supplies)
+     - written from the DEF
+     - the first in the timing read-back, the second linked and matched to
+       the DEF master by master
+   * - SPEF
+     - ``LEVEL.ss.spef``, ``.tt``, ``.ff``
+     - extracted with sign-off's RC rules, one set for every corner
+     - in the timing read-back
+   * - SDC
+     - ``LEVEL.MODE.CORNER.sdc`` for ``func``, ``shift`` and ``standby``
+     - the project's constraints resolved in a one-corner session, with
+       clock, uncertainty, derates and port delays written as numbers
+     - netlist, SPEF and SDC alone give sign-off's setup and hold slacks
+       within 1 ps in every mode at SS, TT and FF
+   * - UPF
+     - ``doa_top.upf``, ``doa_engine.upf``
+     - ``power/``
+     - not read back (see below)
+   * - bump map
+     - ``doa_top.bumps.tsv``
+     - the top's bump script
+     - the LEF's bump pins are built from it and checked on the straps
+   * - IR maps
+     - ``ir/ir_engine_*.png``, ``ir/ir_top_*.png``, ``ir/loads.txt``
+     - the sign-off runs' voltage files, with each rail's load and factor
+     - drawn by the project's IR map script, which fails on a short file
+
+The SDC files are written for each corner, because the register whose clock
+arrival is the budgets' reference differs between corners. Time them with
+the same settings as sign-off, which their headers state: the clock gates'
+views that pass every edge, and recovery, removal and clock-gating checks.
+The ODB is the place-and-route tool's own format, and the DEF is the portable
+copy.
+
+The UPF applies to the RTL hierarchy. Its isolation strategies name each
+clamp's enable by its RTL pin (``u_clamp0/open`` to ``u_clamp7/open``), which
+the synthesized and final netlists do not hold, because synthesis flattens
+the clamps into unnamed nets and gates, while every other name in the UPF
+(the supplies, both domains and the eight engines with their supply pins)
+resolves in the netlist. Use the UPF as it stands for power-aware simulation
+and checks of the RTL, and at netlist level treat the clamps as the design's
+own AND gates, already placed and timed, so that no tool inserts or expects
+isolation cells for them.
+
+Timing views
+------------
+
+``doa_top_ss.lib``, ``doa_top_tt.lib`` and ``doa_top_ff.lib`` are budget
+views. They hold the port budgets of the functional SDC of their corner, and
+take only the pin loads and output slews from the layout, so your chip closes
+against the block's contract and not against one layout. The layout models
+(``doa_top_layout_ss.lib`` and so on) hold the routed layout's own timing,
+and the hand-off run checks that each of them meets the budgets.
+
+Every arc counts from the clock edge at ``clk``. A budget counts from the
+reference arrival R, the midpoint of the early and late clock arrival at the
+register that the SDC names in its ``reference_arrival`` line. With the
+period T, the setup and hold uncertainties Us and Uh, and a port's delays
+Dmax and Dmin, the views hold these arcs:
+
+======  ==========================================  ===================
+port    arc                                         value
+======  ==========================================  ===================
+input   ``setup_rising`` against ``clk``            T - Us - (R + Dmax)
+input   ``hold_rising`` against ``clk``             R + Dmin - Uh
+output  late ``rising_edge`` from ``clk``           T - Us + R - Dmax
+output  early ``rising_edge`` from ``clk``          R - Dmin + Uh
+======  ==========================================  ===================
+
+Time the views with the SDC's clock uncertainty, which the values leave for
+your tool to apply, and with a derate of 1.0 on the ``doa_top`` instance,
+because the budgets already cover the block's variation. The arcs apply at
+the pins, so your drivers and wires are part of your own paths.
+
+One table holds one delay, so every output has two arcs from ``clk``. Setup
+analysis takes the late arc and hold analysis the early one, which carries
+``min_delay_flag : true`` and an ``sdf_cond`` that is always true, so that a
+timer that merges identical arcs (OpenSTA does) keeps both. Each view
+therefore serves both checks at its own corner: use the SS view for setup,
+and the SS and FF views for hold.
+
+``rst_n`` and ``pwr_good`` have no arcs. They are asynchronous, and the SDC
+bounds only the block's own wire to the first synchronizer stage, which the
+block's sign-off covers. The scan ports carry their functional budgets, so
+time scan shift with the ``shift`` SDC.
+
+
+Estimates
+---------
+
+The SRAM macros have typical-only timing views, so sign-off derates them by
+10% at every corner, and every path that touches an SRAM is an estimate at
+SS and FF. Their power is their Liberty's plus 1.5 mW each, so the block's
+power and IR figures are estimates too. Replace the views and repeat the
+block's timing and IR runs when the memories' real views are available.

@@ -235,3 +235,27 @@ is an estimate.
      - n/a
      - magnitude and complex multiplier of every lane proved register by
        register; 170 of sign-off's random points left
+   * - 018
+     - both
+     - release sign-off, whole, from a clean checkout
+     - 6ddc584
+     - +25.1 engine, +18.9 top
+     - 0
+     - +11.8 engine, +7.7 top (FF)
+     - 0
+     - 0
+     - 18,984 and 198,930 die
+     - SIGNOFF PASS at both levels under ``--release``, records compared,
+       own checks pass; layouts equal run 014's
+   * - 019
+     - both
+     - hand-off views
+     - d74e781
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every view of both levels from run 018's databases, read back;
+       timing within 0.034 ps of sign-off
