@@ -103,7 +103,7 @@ Open
 * The SDC is written for each mode and corner, since the budgets' reference
   register differs between corners, and it relies on session settings that
   its header states (clock gate views and check settings).
-* The timing read-back uses the same kit views and SDC helper as sign-off,
+* The timing read-back uses the same kit views and SDC procedures as sign-off,
   so it shows that the hand-off files are complete and consistent, not that
   the timing is right.
 * The budget views have no shift-mode budgets, and the output arcs assume
