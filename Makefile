@@ -3,8 +3,31 @@
 include tools/tools.mk
 
 PYTHON ?= python3
+
+# Products
+# The design of the specification builds in build/. The derivative that
+# VARIANT names builds in a folder of its own and is signed off under its own
+# names, with the same configuration files run with a variable.
+VARIANT ?=
+ifeq ($(VARIANT),)
 BUILD := build
+PRODUCT :=
+SIGNOFF_VARS :=
+PICTURES := doc/pictures
+else ifeq ($(VARIANT),compact)
+BUILD := build/compact
+PRODUCT := -compact
+SIGNOFF_VARS := -D variant=compact
+PICTURES := doc/pictures/compact
+else
+$(error VARIANT is empty for the design of the specification, or compact)
+endif
 REAL_BUILD = $(realpath $(BUILD))
+ENGINE_NAME := doa_engine$(PRODUCT)
+TOP_NAME := doa_top$(PRODUCT)
+ENGINE_SIGNOFF := $(BUILD)/signoff/$(ENGINE_NAME)
+TOP_SIGNOFF := $(BUILD)/signoff/$(TOP_NAME)
+ENGINE_OUTLINE ?= flow/engine/outline$(PRODUCT).tcl
 
 # RTL lists from the design files
 rtl_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(f for f in json.load(open("$(1)"))["files"] if not f.startswith("sim/")))')
@@ -64,10 +87,10 @@ ENGINE := $(BUILD)/engine
 LAYOUT_ENV = OUT=$(ENGINE) THREADS=$(THREADS)
 
 $(ENGINE)/floorplan.stamp: FORCE $(BUILD)/synth/engine/doa_engine.v
-	$(call stamp,$(BUILD)/synth/engine/doa_engine.v flow/common/platform.tcl flow/engine/floorplan.tcl flow/engine/power.tcl constraints/doa_engine.*.sdc)
+	$(call stamp,$(BUILD)/synth/engine/doa_engine.v flow/common/platform.tcl flow/engine/floorplan.tcl $(ENGINE_OUTLINE) flow/engine/power.tcl constraints/doa_engine.*.sdc)
 
 $(ENGINE)/floorplan.odb: $(ENGINE)/floorplan.stamp
-	$(LAYOUT_ENV) NETLIST=$(BUILD)/synth/engine/doa_engine.v $(LAYOUT) -log $(ENGINE)/floorplan.log flow/engine/floorplan.tcl
+	$(LAYOUT_ENV) NETLIST=$(BUILD)/synth/engine/doa_engine.v OUTLINE=$(ENGINE_OUTLINE) $(LAYOUT) -log $(ENGINE)/floorplan.log flow/engine/floorplan.tcl
 
 floorplan-engine: $(ENGINE)/floorplan.odb
 
@@ -144,10 +167,10 @@ equivalence-multiplier-broken: $(BUILD)/synth/engine/doa_engine.v
 
 # Early sign-off, each run in its own folder
 early-engine: $(ENGINE)/placed.odb
-	signoff run signoff/doa_engine.toml --early $(ENGINE)/placed.def --out $(BUILD)/signoff-early-engine
+	signoff run signoff/doa_engine.toml $(SIGNOFF_VARS) --early $(ENGINE)/placed.def --out $(BUILD)/signoff-early-engine
 
 early-top: $(BUILD)/synth/top/doa_top.v
-	signoff run signoff/doa_top.toml --early $(BUILD)/synth/top/doa_top.v --out $(BUILD)/signoff-early-top
+	signoff run signoff/doa_top.toml $(SIGNOFF_VARS) --early $(BUILD)/synth/top/doa_top.v --out $(BUILD)/signoff-early-top
 
 # Testbench in the simulator
 # The clock gate wrapper instantiates a kit cell, whose model the kit has.
@@ -180,10 +203,10 @@ cases-check:
 
 # Testbench, mutants and design checks of both levels
 function-top:
-	signoff run signoff/doa_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function-top
+	signoff run signoff/doa_top.toml $(SIGNOFF_VARS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function-top
 
 function-engine:
-	signoff run signoff/doa_engine.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function-engine
+	signoff run signoff/doa_engine.toml $(SIGNOFF_VARS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function-engine
 
 # Mutants of the top that no port shows, proved equal to the design
 MUTANT_PROOFS = 24 90
@@ -205,13 +228,17 @@ proof-mutants-broken:
 
 # Floorplan and scan rules
 floorplan-rules-engine: $(ENGINE)/placed.odb
-	DEF=$(ENGINE)/placed.def openroad -no_splash -exit flow/checks/floorplan_rules.tcl
+	DEF=$(ENGINE)/placed.def OUTLINE=$(ENGINE_OUTLINE) openroad -no_splash -exit flow/checks/floorplan_rules.tcl
 
 # Check that the rules fail on a broken copy
 floorplan-rules-broken: $(ENGINE)/placed.odb
 	$(PYTHON) tests/floorplan/break_floorplan.py $(ENGINE)/placed.def $(ENGINE)/broken.def
-	! DEF=$(ENGINE)/broken.def openroad -no_splash -exit flow/checks/floorplan_rules.tcl > $(ENGINE)/broken.rules.log 2>&1
+	! DEF=$(ENGINE)/broken.def OUTLINE=$(ENGINE_OUTLINE) openroad -no_splash -exit flow/checks/floorplan_rules.tcl > $(ENGINE)/broken.rules.log 2>&1
 	grep FAIL $(ENGINE)/broken.rules.log
+	printf 'set sites 2\n' > $(ENGINE)/broken_outline.tcl
+	! DEF=$(ENGINE)/placed.def OUTLINE=$(ENGINE)/broken_outline.tcl openroad -no_splash -exit flow/checks/floorplan_rules.tcl \
+	  > $(ENGINE)/broken.outline.log 2>&1
+	grep 'FAIL  settings/sites' $(ENGINE)/broken.outline.log
 
 # SLVT share of the synthesized levels
 slvt-synth: $(BUILD)/synth/engine/doa_engine.v $(BUILD)/synth/top/doa_top.v
@@ -220,7 +247,7 @@ slvt-synth: $(BUILD)/synth/engine/doa_engine.v $(BUILD)/synth/top/doa_top.v
 
 # Early sign-off of the engine after global placement
 early-engine-global: $(ENGINE)/global.odb
-	signoff run signoff/doa_engine.toml --early $(ENGINE)/global.def --out $(BUILD)/signoff-early-engine-global
+	signoff run signoff/doa_engine.toml $(SIGNOFF_VARS) --early $(ENGINE)/global.def --out $(BUILD)/signoff-early-engine-global
 
 # Continuous integration
 # The engine is placed globally and checked there, its netlist proved equal to
@@ -284,10 +311,10 @@ pictures-engine: $(ENGINE_BE)/final.png $(ENGINE_BE)/clock_tree.png
 
 # Sign-off of the engine, whole and by groups
 signoff-engine: route-engine
-	signoff run signoff/doa_engine.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doa_engine
+	signoff run signoff/doa_engine.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(ENGINE_SIGNOFF)
 
 signoff-engine-timing: $(ENGINE_BE)/final.gds views-engine
-	signoff run signoff/doa_engine.toml --only slack,electrical,clocks --out $(BUILD)/signoff-engine-timing
+	signoff run signoff/doa_engine.toml $(SIGNOFF_VARS) --only slack,electrical,clocks --out $(BUILD)/signoff-engine-timing
 
 .PHONY: route-engine views-engine pictures-engine signoff-engine signoff-engine-timing
 
@@ -308,7 +335,7 @@ $(TOP)/grid.stamp: FORCE $(TOP)/floorplan.odb
 
 $(TOP)/grid.odb: $(TOP)/grid.stamp
 	$(TOP_ENV) $(LAYOUT) -log $(TOP)/grid.log flow/top/grid.tcl
-	$(PYTHON) flow/bumps/bump_map.py > $(TOP)/bumps.log
+	$(PYTHON) flow/bumps/bump_map.py --outline $(TOP)/outline.tsv --out $(TOP) > $(TOP)/bumps.log
 
 $(TOP)/placed.stamp: FORCE $(TOP)/grid.odb
 	$(call stamp,$(TOP)/grid.def $(ENGINE_BE)/doa_engine_ss.lib constraints/doa_top.*.sdc $(TOP_COMMON) flow/top/place.tcl flow/top/scan.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl)
@@ -369,16 +396,16 @@ channels-top: $(TOP)/floorplan.odb
 IR_MAPS := $(BUILD)/ir_maps
 
 ir-maps:
-	$(PYTHON) flow/checks/ir_map.py $(BUILD)/signoff/doa_engine --level engine --limits signoff/doa_engine.limits.toml --out doc/pictures
-	$(PYTHON) flow/checks/ir_map.py $(BUILD)/signoff/doa_top --level top --limits signoff/doa_top.limits.toml --out doc/pictures
+	$(PYTHON) flow/checks/ir_map.py $(ENGINE_SIGNOFF) --level engine --limits signoff/doa_engine.limits.toml --out $(PICTURES)
+	$(PYTHON) flow/checks/ir_map.py $(TOP_SIGNOFF) --level top --limits signoff/doa_top.limits.toml --out $(PICTURES)
 
 # Check that the maps fail on a voltage file cut short
 ir-maps-broken:
 	rm -rf $(IR_MAPS)/broken
 	mkdir -p $(IR_MAPS)/broken/ir $(IR_MAPS)/broken/placement
-	cp $(BUILD)/signoff/doa_engine/placement/survey.tsv $(IR_MAPS)/broken/placement/
-	cp $(BUILD)/signoff/doa_engine/ir/*.tcl $(BUILD)/signoff/doa_engine/ir/*.csv $(IR_MAPS)/broken/ir/
-	head -n 2000 $(BUILD)/signoff/doa_engine/ir/VDD.voltage.csv | head -c -20 > $(IR_MAPS)/broken/ir/VDD.voltage.csv
+	cp $(ENGINE_SIGNOFF)/placement/survey.tsv $(IR_MAPS)/broken/placement/
+	cp $(ENGINE_SIGNOFF)/ir/*.tcl $(ENGINE_SIGNOFF)/ir/*.csv $(IR_MAPS)/broken/ir/
+	head -n 2000 $(ENGINE_SIGNOFF)/ir/VDD.voltage.csv | head -c -20 > $(IR_MAPS)/broken/ir/VDD.voltage.csv
 	! $(PYTHON) flow/checks/ir_map.py $(IR_MAPS)/broken --level engine --limits signoff/doa_engine.limits.toml \
 	  --out $(IR_MAPS)/broken > $(IR_MAPS)/broken.log 2>&1
 	cat $(IR_MAPS)/broken.log
@@ -394,7 +421,7 @@ scan-segments-top: $(TOP)/placed.odb
 
 # The committed feed points must be the bump map's
 power-sources-check: $(TOP)/grid.odb
-	cmp $(TOP)/power_sources.toml signoff/doa_top.power.toml
+	cmp $(TOP)/power_sources.toml signoff/$(TOP_NAME).power.toml
 
 .PHONY: power-sources-check
 
@@ -469,7 +496,7 @@ scan-sim-top-broken: $(TOP_SCAN_NETLIST) $(ENGINE_SCAN_NETLIST)
 
 # Whole sign-off of both levels and the project's own checks, outside CI
 signoff-top: final-top
-	signoff run signoff/doa_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/doa_top
+	signoff run signoff/doa_top.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF)
 
 OWN_CHECKS = flat-timing floorplan-rules-engine floorplan-rules-broken slvt-synth slvt-routed channels-top scan-segments-top \
              power-sources-check standby-sim reset-sim scan-sim-engine scan-sim-engine-broken scan-sim-top \
@@ -477,7 +504,7 @@ OWN_CHECKS = flat-timing floorplan-rules-engine floorplan-rules-broken slvt-synt
 
 # The four-state simulations take the routed top netlist here.
 signoff: route-engine
-	TOP_NETLIST=$(TOP)/final.v bash tests/ci_checks.sh signoff-engine final-top signoff-top $(OWN_CHECKS)
+	CHECK_LOGS=$(BUILD)/ci TOP_NETLIST=$(TOP)/final.v bash tests/ci_checks.sh signoff-engine final-top signoff-top $(OWN_CHECKS)
 
 # Release run: the same with sign-off's release bars, under which nothing may be open
 release:
@@ -516,7 +543,7 @@ handoff-inputs:
 	@for file in $(ENGINE_BE)/final.odb $(ENGINE_BE)/final.def $(ENGINE_BE)/final.gds $(ENGINE_BE)/doa_engine.lef \
 	  $(addprefix $(ENGINE_BE)/doa_engine_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
 	  $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/bumps.tsv \
-	  $(BUILD)/signoff/doa_engine/report.json $(BUILD)/signoff/doa_top/report.json; do \
+	  $(ENGINE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json; do \
 	  test -s $$file || { echo "handoff: $$file is missing, so the layout or sign-off has not run"; exit 1; }; \
 	done
 	@echo "handoff: routed databases and sign-off reports found"
@@ -555,9 +582,9 @@ handoff-top-copies: $(HANDOFF_TOP)/doa_top.v
 	cp power/doa_top.upf power/doa_engine.upf $(HANDOFF_TOP)/
 	cp $(TOP)/bumps.tsv $(HANDOFF_TOP)/doa_top.bumps.tsv
 	rm -rf $(HANDOFF_TOP)/ir
-	$(PYTHON) flow/checks/ir_map.py $(BUILD)/signoff/doa_engine --level engine --limits signoff/doa_engine.limits.toml \
+	$(PYTHON) flow/checks/ir_map.py $(ENGINE_SIGNOFF) --level engine --limits signoff/doa_engine.limits.toml \
 	  --out $(HANDOFF_TOP)/ir --summary $(HANDOFF_TOP)/ir/loads.txt
-	$(PYTHON) flow/checks/ir_map.py $(BUILD)/signoff/doa_top --level top --limits signoff/doa_top.limits.toml \
+	$(PYTHON) flow/checks/ir_map.py $(TOP_SIGNOFF) --level top --limits signoff/doa_top.limits.toml \
 	  --out $(HANDOFF_TOP)/ir --summary $(HANDOFF_TOP)/ir/loads.txt --append
 
 .PHONY: handoff-inputs handoff-engine-copies handoff-top-copies
@@ -637,9 +664,9 @@ TOP_READBACK = $(foreach run,$(mode_corners),$(HANDOFF_CHECKS)/doa_top.$(run).ts
 
 handoff-timing: $(ENGINE_READBACK) $(TOP_READBACK)
 	$(PYTHON) flow/handoff/compare_slack.py $(ENGINE_READBACK) --level doa_engine \
-	  --report $(BUILD)/signoff/doa_engine/report.json --modes $(HANDOFF_MODES) --corners $(call upper,$(HANDOFF_CORNERS))
+	  --report $(ENGINE_SIGNOFF)/report.json --modes $(HANDOFF_MODES) --corners $(call upper,$(HANDOFF_CORNERS))
 	$(PYTHON) flow/handoff/compare_slack.py $(TOP_READBACK) --level doa_top \
-	  --report $(BUILD)/signoff/doa_top/report.json --modes $(HANDOFF_MODES) --corners $(call upper,$(HANDOFF_CORNERS))
+	  --report $(TOP_SIGNOFF)/report.json --modes $(HANDOFF_MODES) --corners $(call upper,$(HANDOFF_CORNERS))
 
 # Time the top's Liberty views at the port budgets
 # A chip that gives the block exactly its budgets must see every port's
@@ -667,7 +694,7 @@ LAYOUT_BUDGET_READBACK = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/b
 handoff-budgets: $(BUDGET_WRAPPERS) $(BUDGET_VIEW_READBACK) $(LAYOUT_BUDGET_READBACK)
 	$(PYTHON) flow/handoff/check_budget_view.py \
 	  $(foreach corner,$(HANDOFF_CORNERS),--run $(HANDOFF_CHECKS)/budget_view.$(corner).tsv $(HANDOFF_TOP)/doa_top.func.$(corner).sdc)
-	$(PYTHON) flow/handoff/compare_slack.py $(LAYOUT_BUDGET_READBACK) --level doa_top --report $(BUILD)/signoff/doa_top/report.json \
+	$(PYTHON) flow/handoff/compare_slack.py $(LAYOUT_BUDGET_READBACK) --level doa_top --report $(TOP_SIGNOFF)/report.json \
 	  --modes func --corners $(call upper,$(HANDOFF_CORNERS)) --at-least 0
 
 # Read the databases, physical netlists and abstracts back
@@ -718,7 +745,7 @@ handoff-broken: handoff-views $(HANDOFF_CHECKS)/budget.ss.sdc $(HANDOFF_CHECKS)/
 	GATE_VIEWS=$(GATE_VIEWS) DESIGN=doa_engine MODE=func CORNER=SS HANDOFF_DIR=$(BROKEN_ENGINE) RESULT=$(HANDOFF_BROKEN)/doa_engine.func.ss.tsv \
 	  $(STA) flow/handoff/timing.tcl > $(HANDOFF_BROKEN)/timing.log 2>&1 || { tail -20 $(HANDOFF_BROKEN)/timing.log; exit 1; }
 	! $(PYTHON) flow/handoff/compare_slack.py $(HANDOFF_BROKEN)/doa_engine.func.ss.tsv --level doa_engine \
-	  --report $(BUILD)/signoff/doa_engine/report.json --modes func --corners SS > $(HANDOFF_BROKEN)/timing.compare.log
+	  --report $(ENGINE_SIGNOFF)/report.json --modes func --corners SS > $(HANDOFF_BROKEN)/timing.compare.log
 	cat $(HANDOFF_BROKEN)/timing.compare.log
 	grep -q '^setup/func/SS .* FAIL$$' $(HANDOFF_BROKEN)/timing.compare.log
 	@echo "handoff-broken: abstract"
@@ -764,7 +791,7 @@ handoff-broken: handoff-views $(HANDOFF_CHECKS)/budget.ss.sdc $(HANDOFF_CHECKS)/
 	CORNER=SS LIBERTY=$(HANDOFF_BROKEN)/doa_top_layout_ss.lib WRAPPER=$(HANDOFF_CHECKS)/budget.ss RESULT=$(HANDOFF_BROKEN)/budget.ss.tsv \
 	  $(STA) flow/handoff/budget_timing.tcl > $(HANDOFF_BROKEN)/budget.log 2>&1 || { tail -20 $(HANDOFF_BROKEN)/budget.log; exit 1; }
 	! $(PYTHON) flow/handoff/compare_slack.py $(HANDOFF_BROKEN)/budget.ss.tsv --level doa_top \
-	  --report $(BUILD)/signoff/doa_top/report.json --modes func --corners SS --at-least 0 > $(HANDOFF_BROKEN)/budget.compare.log
+	  --report $(TOP_SIGNOFF)/report.json --modes func --corners SS --at-least 0 > $(HANDOFF_BROKEN)/budget.compare.log
 	cat $(HANDOFF_BROKEN)/budget.compare.log
 	grep -q '^setup/func/SS .* FAIL$$' $(HANDOFF_BROKEN)/budget.compare.log
 	@echo "handoff-broken: every read-back failed on its damaged copy, as it must"

@@ -1,11 +1,15 @@
 # Nizwa-DOA engine partition
-include = "signoff/doa_engine.limits.toml"
+include = ["signoff/doa_engine.limits.toml", "signoff/products/doa_engine.$variant.toml"]
 design = "designs/doa_engine.json"
 
+# the design of the specification, or -D variant=compact
+[vars]
+variant = "specification"
+
 [files]
-synth = "build/synth/engine/doa_engine.v"
-def = "build/engine_be/final.def"
-gds = "build/engine_be/final.gds"
+synth = "$build/synth/engine/doa_engine.v"
+def = "$build/engine_be/final.def"
+gds = "$build/engine_be/final.gds"
 
 [[mode]]
 name = "func"

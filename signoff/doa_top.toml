@@ -1,11 +1,15 @@
 # Nizwa-DOA top
-include = ["signoff/doa_top.limits.toml", "signoff/doa_top.power.toml"]
+include = ["signoff/doa_top.limits.toml", "signoff/products/doa_top.$variant.toml"]
 design = "design.json"
 
+# the design of the specification, or -D variant=compact
+[vars]
+variant = "specification"
+
 [files]
-synth = "build/synth/top/doa_top.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+synth = "$build/synth/top/doa_top.v"
+def = "$build/top/final.def"
+gds = "$build/top/final.gds"
 
 [[mode]]
 name = "func"
@@ -63,7 +67,7 @@ reason = "power-good from the regulator, taken through sync_2ff in the sequencer
 # The engine partition, hardened and placed eight times
 [[macro]]
 name = "doa_engine"
-lef = "build/engine_be/doa_engine.lef"
-gds = "build/engine_be/final.gds"
-lib = { slow = "build/engine_be/doa_engine_ss.lib", typical = "build/engine_be/doa_engine_tt.lib", fast = "build/engine_be/doa_engine_ff.lib" }
-report = "build/signoff/doa_engine/report.json"
+lef = "$build/engine_be/doa_engine.lef"
+gds = "$build/engine_be/final.gds"
+lib = { slow = "$build/engine_be/doa_engine_ss.lib", typical = "$build/engine_be/doa_engine_tt.lib", fast = "$build/engine_be/doa_engine_ff.lib" }
+report = "$engine_signoff/report.json"

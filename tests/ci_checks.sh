@@ -5,19 +5,19 @@ set -u
 passed=0
 failed=0
 failures=()
-mkdir -p build/ci
+mkdir -p "${CHECK_LOGS:-build/ci}"
 
 for check in "$@"; do
     echo "=== $check"
     start=$SECONDS
-    if make --no-print-directory "$check" > "build/ci/$check.log" 2>&1; then
+    if make --no-print-directory "$check" > "${CHECK_LOGS:-build/ci}/$check.log" 2>&1; then
         passed=$((passed + 1))
-        tail -3 "build/ci/$check.log"
+        tail -3 "${CHECK_LOGS:-build/ci}/$check.log"
         echo "=== $check: pass ($((SECONDS - start)) s)"
     else
         failed=$((failed + 1))
         failures+=("$check")
-        tail -40 "build/ci/$check.log"
+        tail -40 "${CHECK_LOGS:-build/ci}/$check.log"
         echo "=== $check: FAIL ($((SECONDS - start)) s)"
     fi
 done

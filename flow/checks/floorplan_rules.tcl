@@ -25,10 +25,22 @@ proc rule {name ok detail} {
   }
 }
 
+# Read the product's outline
+# The design of the specification starts at 54% utilization. A derivative
+# states its core as a count of sites, which the core must match.
+set outline_file $::env(OUTLINE)
+set outline_script [read [open $outline_file]]
+if {$outline_file eq "flow/engine/outline.tcl"} {
+  rule settings/utilization [expr {[regexp {set utilization 0\.54\M} $outline_script] && ![regexp {set sites} $outline_script]}] \
+    "the outline is sized for 54% utilization"
+} else {
+  set core_sites [expr {round([$core dx] / (0.054 * $dbu))}]
+  set stated [expr {[regexp {set sites ([0-9]+)} $outline_script -> sites] ? $sites : "none"}]
+  rule settings/sites [expr {$stated eq $core_sites}] "the core is $core_sites sites wide, $outline_file states $stated"
+}
+
 # Read the flow's own settings
 set floorplan_script [read [open flow/engine/floorplan.tcl]]
-rule settings/utilization [regexp {set utilization 0\.54\M} $floorplan_script] \
-  "the outline is sized for 54% utilization"
 rule settings/layers [regexp {set_routing_layers -signal M2-M6 } $floorplan_script] \
   "signals route on M2 to M6"
 regexp {set halo_x ([0-9.]+)} $floorplan_script -> halo_x

@@ -17,7 +17,8 @@ set row_height 0.27
 
 # Size the outline from the netlist
 # The height follows the tallest macro column (97.2 um) plus the band of port
-# registers along the spine, so only the width follows the utilization.
+# registers along the spine, so only the width follows the product's outline
+# file: a start utilization, or a count of sites.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -29,13 +30,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.54
+source $::env(OUTLINE)
 set rows 426
 set height [expr {$rows * $row_height}]
-set width [expr {($cell_area + $macro_area) / $utilization / $height}]
-if {[info exists ::env(ENGINE_WIDTH)]} { set width $::env(ENGINE_WIDTH) }
-set sites [expr {int(ceil($width / $site_width / 2.0)) * 2}]
+if {![info exists sites]} {
+  set width [expr {($cell_area + $macro_area) / $utilization / $height}]
+  set sites [expr {int(ceil($width / $site_width / 2.0)) * 2}]
+}
 set width [expr {$sites * $site_width}]
+puts [format "start utilization: %.2f%% in %d sites" [expr {100 * ($cell_area + $macro_area) / ($width * $height)}] $sites]
 puts [format "outline: cells %.1f um2, macros %.1f um2, %.3f x %.3f um" $cell_area $macro_area $width $height]
 # Keep a margin of two rows round the core, so that only the M6 straps reach
 # the die edge and become supply pins.

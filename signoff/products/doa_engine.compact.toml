@@ -1,0 +1,10 @@
+# Engine of the derivative compact
+name = "doa_engine-compact"
+
+[vars]
+build = "build/compact"
+
+# narrower outline, stated as a site count in flow/engine/outline-compact.tcl
+[[goal]]
+figure = "die_area_um2"
+max = 16500

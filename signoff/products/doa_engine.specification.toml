@@ -1,0 +1,3 @@
+# Engine of the specification
+[vars]
+build = "build"

@@ -1,0 +1,12 @@
+# Top of the derivative compact
+name = "doa_top-compact"
+include = "signoff/doa_top-compact.power.toml"
+
+[vars]
+build = "build/compact"
+engine_signoff = "build/compact/signoff/doa_engine-compact"
+
+# the die that the compact engine's outline gives
+[[goal]]
+figure = "die_area_um2"
+max = 175000
