@@ -204,7 +204,7 @@ foreach inst [$block getInsts] {
 }
 
 # Find the next link of a chain: a scan flop's SI pin or the chain's port,
-# directly or behind at most four buffers or inverters. A flop's QN also feeds
+# directly or behind at most eight buffers or inverters. A flop's QN also feeds
 # functional gates, so a scan input is looked for first on each net.
 proc next_link {net port depth} {
   foreach load [next_loads $net] {
@@ -241,7 +241,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
   set length 0
   set end ""
   while {$net ne "NULL" && $length < 100000} {
-    set link [next_link $net $port 4]
+    set link [next_link $net $port 8]
     if {$link eq ""} { break }
     if {[lindex $link 0] eq "end"} { set end $port; break }
     incr length
