@@ -67,14 +67,26 @@ detailed_route -output_drc $out_dir/route.drc.rpt -droute_time_limit 3000 -verbo
 
 # Repair on the extracted wires
 # Extraction shows hold misses of a few ps between stations that the global
-# routes hid. The ingress inputs leave only a few ps between setup at SS and
-# hold at FF, and hold buffers cost about twice their FF delay at SS, so the
-# repair adds SLVT buffers only, and aims at 3 ps of hold slack: sign-off
-# takes the reference register at each corner alone, and lands a few ps
-# from this two-corner session.
+# routes hid, so the repair adds SLVT buffers and aims at 3 ps of hold slack
+# there. The ingress inputs are left out of it, because the repair pads ends
+# that meet hold narrowly, and their hold was repaired on the global routes,
+# which time it no better than extraction does.
 source tools/hooks/routed_timing.tcl
 set_dont_use $slow_buffers
+set_false_path -hold -from [get_ports $ingress_inputs]
 repair_extracted_timing $platform/rcx_patterns.rules 3
+unset_path_exceptions -hold -from [get_ports $ingress_inputs]
+
+# Take up any ingress hold miss on the extracted tree
+# The port budgets are counted again from the extracted tree, as sign-off
+# counts them, and only a miss is repaired, to the ingress margin.
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+puts [format "mean clock arrival on the extracted tree: %.1f ps at SS, %.1f ps at FF" \
+  [mean_clock_arrival clk ss] [mean_clock_arrival clk ff]]
+if {[worst_slack min] < 0} {
+  repair_extracted_timing $platform/rcx_patterns.rules $ingress_hold_margin
+}
 unset_dont_use $slow_buffers
 report_slack route
 write_db $out_dir/route.odb

@@ -101,14 +101,50 @@ proc repair_design_free_scan_enable {} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Find the buffers on the ingress trunks
+# Each s_axis data input runs through buffers alone, its port buffer among
+# them, to the two entries of the ingress skid buffer.
+proc ingress_trunk_buffers {} {
+  set buffers {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {![string match s_axis_tdata* [$port getName]] && [$port getName] ne "s_axis_tlast"} continue
+    set nets [list [$port getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        lappend buffers $inst
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal]} { lappend nets [$pin getNet] }
+        }
+      }
+    }
+  }
+  return $buffers
+}
+
 # Repair hold with fast-threshold buffers only
 # The ingress inputs leave a few ps between setup at SS and hold at FF. An
 # SLVT buffer's delay grows 1.6 to 1.7 times from FF to SS, an RVT one's 1.9
 # times, so hold bought with SLVT buffers costs the least setup.
+# The repair pads ends that meet hold narrowly, so the ingress trunks are
+# left out of the repair at the stage's margin and repaired after it to a
+# margin of their own, 4 ps. Their buffers are then kept from setup repair,
+# which swapped some of them for larger RVT buffers on paths that met setup.
 set slow_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+set ingress_inputs {s_axis_tdata* s_axis_tlast}
+set ingress_hold_margin 4
 proc repair_hold_fast_buffers {margin} {
-  global slow_buffers
+  global slow_buffers ingress_inputs ingress_hold_margin
   set_dont_use $slow_buffers
+  set_false_path -hold -from [get_ports $ingress_inputs]
   repair_timing -hold -hold_margin $margin
+  unset_path_exceptions -hold -from [get_ports $ingress_inputs]
+  repair_timing -hold -hold_margin $ingress_hold_margin
+  set buffers [ingress_trunk_buffers]
+  foreach buffer $buffers { $buffer setDoNotTouch 1 }
+  puts "ingress trunks: [llength $buffers] buffers kept"
   unset_dont_use $slow_buffers
 }
