@@ -240,6 +240,12 @@ floorplan-rules-broken: $(ENGINE)/placed.odb
 	  > $(ENGINE)/broken.outline.log 2>&1
 	grep 'FAIL  settings/sites' $(ENGINE)/broken.outline.log
 
+# Floorplan rules of the derivative, beside the default build
+floorplan-rules-compact:
+	$(MAKE) --no-print-directory floorplan-rules-engine floorplan-rules-broken VARIANT=compact
+
+.PHONY: floorplan-rules-compact
+
 # SLVT share of the synthesized levels
 slvt-synth: $(BUILD)/synth/engine/doa_engine.v $(BUILD)/synth/top/doa_top.v
 	$(PYTHON) flow/checks/slvt_share.py --level doa_engine $(BUILD)/synth/engine/doa_engine.v 8 \
@@ -255,7 +261,8 @@ early-engine-global: $(ENGINE)/global.odb
 CI_CHECKS = model-test cases-check bench function-top function-engine proof-mutants proof-mutants-broken \
             ci-engine equivalence-engine \
             equivalence-magnitude equivalence-multiplier equivalence-magnitude-broken \
-            equivalence-multiplier-broken floorplan-rules-engine floorplan-rules-broken slvt-synth early-engine-global early-top
+            equivalence-multiplier-broken floorplan-rules-engine floorplan-rules-broken floorplan-rules-compact \
+            slvt-synth early-engine-global early-top
 
 test:
 	bash tests/ci_checks.sh $(CI_CHECKS)
@@ -392,6 +399,16 @@ channels-top: $(TOP)/floorplan.odb
 
 .PHONY: floorplan-top place-top ir-top route-top final-top channels-top
 
+# Routed layout pictures for the documents
+pictures: $(ENGINE_BE)/final.png $(TOP)/final.odb
+	@mkdir -p $(PICTURES)
+	cp $(ENGINE_BE)/final.png $(PICTURES)/engine_routed.png
+	QT_QPA_PLATFORM=offscreen TOP_OUT=$(TOP) IMAGE_STAGE=final IMAGE_RESOLUTION=0.927 IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" \
+	  openroad -gui -no_splash -exit flow/top/image.tcl
+	cp $(TOP)/final.png $(PICTURES)/top_routed.png
+
+.PHONY: pictures
+
 # IR drop maps of both levels from their sign-off runs
 IR_MAPS := $(BUILD)/ir_maps
 
@@ -502,15 +519,40 @@ OWN_CHECKS = flat-timing floorplan-rules-engine floorplan-rules-broken slvt-synt
              power-sources-check standby-sim reset-sim scan-sim-engine scan-sim-engine-broken scan-sim-top \
              scan-sim-top-broken ir-maps ir-maps-broken
 
-# The four-state simulations take the routed top netlist here.
+# The four-state simulations take the routed top netlist here. With
+# EARLIER_RUN set to an earlier run's project root, the engine's whole
+# sign-off is taken from that run where every input it read is unchanged.
+EARLIER_RUN ?=
+ENGINE_SIGNOFF_STEP = $(if $(EARLIER_RUN),engine-signoff-earlier,signoff-engine)
+
 signoff: route-engine
-	CHECK_LOGS=$(BUILD)/ci TOP_NETLIST=$(TOP)/final.v bash tests/ci_checks.sh signoff-engine final-top signoff-top $(OWN_CHECKS)
+	CHECK_LOGS=$(BUILD)/ci TOP_NETLIST=$(TOP)/final.v bash tests/ci_checks.sh $(ENGINE_SIGNOFF_STEP) final-top signoff-top \
+	  $(OWN_CHECKS) signoff-inputs-broken
+
+# Take the engine's sign-off from an earlier run with the same inputs
+engine-signoff-earlier: route-engine
+	$(PYTHON) flow/checks/signoff_inputs.py --report $(EARLIER_RUN)/$(ENGINE_SIGNOFF)/report.json --earlier $(EARLIER_RUN) \
+	  | tee $(BUILD)/signoff_inputs.log | grep -v '^same'
+	rm -rf $(ENGINE_SIGNOFF)
+	mkdir -p $(dir $(ENGINE_SIGNOFF))
+	cp -a $(EARLIER_RUN)/$(ENGINE_SIGNOFF) $(ENGINE_SIGNOFF)
+	tail -1 $(ENGINE_SIGNOFF)/report.json > /dev/null
+	@echo "engine sign-off taken from $(EARLIER_RUN)"
+
+# Check that the comparison fails on a report with one input changed
+signoff-inputs-broken: $(ENGINE_SIGNOFF)/report.json
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  report["inputs"]["rtl/engine/doa_magnitude.sv"] = "0" * 64; json.dump(report, open(sys.argv[2], "w"))' \
+	  $< $(BUILD)/signoff_inputs_broken.json
+	! $(PYTHON) flow/checks/signoff_inputs.py --report $(BUILD)/signoff_inputs_broken.json > $(BUILD)/signoff_inputs_broken.log
+	grep -v '^same' $(BUILD)/signoff_inputs_broken.log
+	grep -q '^FAIL rtl/engine/doa_magnitude.sv: differs' $(BUILD)/signoff_inputs_broken.log
 
 # Release run: the same with sign-off's release bars, under which nothing may be open
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-.PHONY: signoff-top signoff release
+.PHONY: signoff-top signoff release engine-signoff-earlier signoff-inputs-broken
 
 # Flat timing of the top with every engine's own netlist and parasitics
 flat-timing: $(TOP)/final.odb $(ENGINE_BE)/final.odb

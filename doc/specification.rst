@@ -414,6 +414,57 @@ at its east end. The ``s_axis`` pins are on the west edge and the ``m_axis``
 pins on the east edge, both within the spine's height. The top routes
 signals up to M7 and routes none over the engines.
 
+Derivative compact
+~~~~~~~~~~~~~~~~~~
+
+The derivative ``compact`` is a second product from the same RTL, testbench
+and constraints, with a narrower engine. You build it with
+``VARIANT=compact``, and it is signed off as ``doa_engine-compact`` and
+``doa_top-compact``. Only the engine's width changes. The height stays at
+426 rows, the four macro columns keep their order, orientation and pin edges,
+the middle pair stays on the centre line and the east column on the east
+edge, so the whole cut comes out of the two lane gaps. The pins stay on the
+spine edge.
+
+The outline is stated as a count of sites, because both levels round up (an
+even site count in the engine, a 0.432 um column pitch in the top) and a
+width computed from a percentage can land just over a goal. The derivative's
+own goals are an engine of at most 16,500 um² and a top of at most
+175,000 um².
+
+.. list-table:: Outlines of the derivative (run 022)
+   :header-rows: 1
+
+   * - level
+     - core (um)
+     - die (um)
+     - die_area_um2
+     - goal
+   * - ``doa_engine-compact``
+     - 135.000 x 115.020 (2,500 sites)
+     - 136.080 x 116.100
+     - 15,799
+     - 16,500
+   * - ``doa_top-compact``
+     - spine 40.5 um high
+     - 595.296 x 282.420
+     - 168,124
+     - 175,000
+
+With 6,441 um² of cells and 3,645 um² of macros in 135.0 x 115.02 um, the
+derivative starts at 65.0% utilization, against the 54% of the design of
+this specification. The top's column pitch is 136.08 + 10 um rounded up to
+339 x 0.432 = 146.448 um, so the channels are 10.368 um and the die is
+2 x 9.936 + 3 x 146.448 + 136.08 = 595.296 um wide. The bump array keeps 12
+columns of 5 bumps at 50 um (30 VSS, 24 VDD_AE, 6 VDD), with 3 VDD_AE bumps
+over each engine.
+
+The count of 2,500 sites is the narrowest that placement, global routing and
+flat timing supported. Of the three outlines tried (2,608, 2,500 and 2,400
+sites), all routed globally without overflow, and 2,400 sites failed flat
+hold at FF by 2.8 ps and placed the engine at 72.1% utilization, over the
+floorplan rule's 70%.
+
 Power grid
 ~~~~~~~~~~
 
