@@ -523,6 +523,8 @@ flat-timing: $(TOP)/final.odb $(ENGINE_BE)/final.odb
 # The views are taken from the routed databases and the sign-off runs as they
 # stand, and never start the layout, so run route-engine, final-top and both
 # sign-off runs first. Name the run with HANDOFF_RUN, for the manifests.
+# VARIANT selects the product, whose layout and sign-off folders the
+# variables at the top of this file name.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_ENGINE := $(HANDOFF)/doa_engine
 HANDOFF_TOP := $(HANDOFF)/doa_top
@@ -531,6 +533,7 @@ HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift standby
 HANDOFF_RUN ?=
+HANDOFF_PRODUCT := $(if $(VARIANT),derivative $(VARIANT),design of the specification)
 OPENROAD = openroad -threads $(THREADS) -no_splash -exit
 STA = sta -no_splash -exit
 upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
@@ -538,8 +541,19 @@ mode_of = $(word 1,$(subst ., ,$(1)))
 corner_of = $(word 2,$(subst ., ,$(1)))
 mode_corners = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
 
+# Check the layout's stamps against the checkout
+# make -n prints the stamp command of every stage of both levels as it would
+# run now. Each stamp must list the same inputs, the committed ones as checked
+# out and the built ones as the next stage read them, or the hand-off stops.
+CHECK_STAMPS = $(MAKE) --no-print-directory -n $(TOP)/final.gds > $(HANDOFF_CHECKS)/stamps.plan \
+  && $(PYTHON) flow/handoff/check_stamps.py $(HANDOFF_CHECKS)/stamps.plan --build $(BUILD) --record $(HANDOFF_CHECKS)/stamps.tsv
+
+handoff-stamps:
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(CHECK_STAMPS)
+
 # Check that the layout and sign-off have run
-handoff-inputs:
+handoff-inputs: handoff-stamps
 	@for file in $(ENGINE_BE)/final.odb $(ENGINE_BE)/final.def $(ENGINE_BE)/final.gds $(ENGINE_BE)/doa_engine.lef \
 	  $(addprefix $(ENGINE_BE)/doa_engine_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
 	  $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/bumps.tsv \
@@ -574,12 +588,14 @@ handoff-engine-copies: $(HANDOFF_ENGINE)/doa_engine.v
 	cp $(ENGINE_BE)/final.gds $(HANDOFF_ENGINE)/doa_engine.gds
 	cp $(ENGINE_BE)/doa_engine.lef $(HANDOFF_ENGINE)/doa_engine.lef
 	for corner in $(HANDOFF_CORNERS); do cp $(ENGINE_BE)/doa_engine_$$corner.lib $(HANDOFF_ENGINE)/; done
+	cp power/doa_engine.upf $(HANDOFF_ENGINE)/
 
 # Top database, layout, power intent, bumps and IR maps
 handoff-top-copies: $(HANDOFF_TOP)/doa_top.v
 	cp $(TOP)/final.odb $(HANDOFF_TOP)/doa_top.odb
 	cp $(TOP)/final.gds $(HANDOFF_TOP)/doa_top.gds
-	cp power/doa_top.upf power/doa_engine.upf $(HANDOFF_TOP)/
+	rm -f $(HANDOFF_TOP)/doa_engine.upf
+	cp power/doa_top.upf $(HANDOFF_TOP)/
 	cp $(TOP)/bumps.tsv $(HANDOFF_TOP)/doa_top.bumps.tsv
 	rm -rf $(HANDOFF_TOP)/ir
 	$(PYTHON) flow/checks/ir_map.py $(ENGINE_SIGNOFF) --level engine --limits signoff/doa_engine.limits.toml \
@@ -628,6 +644,7 @@ $(HANDOFF_TOP)/doa_top.lef: $(HANDOFF_TOP)/doa_top.v flow/handoff/abstract.tcl f
 # and give the budget views their pin loads and output slews.
 LAYOUT_MODELS := $(addprefix $(HANDOFF_TOP)/doa_top_layout_,$(addsuffix .lib,$(HANDOFF_CORNERS)))
 BUDGET_VIEWS := $(addprefix $(HANDOFF_TOP)/doa_top_,$(addsuffix .lib,$(HANDOFF_CORNERS)))
+SHIFT_BUDGET_VIEWS := $(addprefix $(HANDOFF_TOP)/doa_top_shift_,$(addsuffix .lib,$(HANDOFF_CORNERS)))
 
 $(LAYOUT_MODELS): $(HANDOFF_TOP)/doa_top_layout_%.lib: $(HANDOFF_TOP)/doa_top.func.%.sdc flow/handoff/liberty.tcl | handoff-top-copies
 	@mkdir -p $(HANDOFF_CHECKS)
@@ -639,9 +656,37 @@ $(BUDGET_VIEWS): $(HANDOFF_TOP)/doa_top_%.lib: $(HANDOFF_TOP)/doa_top.func.%.sdc
                  $(HANDOFF_TOP)/doa_top.v flow/handoff/budget_liberty.py flow/handoff/budget_wrapper.py
 	$(PYTHON) flow/handoff/budget_liberty.py --sdc $< --netlist $(HANDOFF_TOP)/doa_top.v --layout $(word 2,$^) --out $@
 
+# Scan shift has budget views of its own, at the 10 ns clock, for the chip's
+# shift mode. A view holds one set of arcs, so the modes cannot share a file.
+$(SHIFT_BUDGET_VIEWS): $(HANDOFF_TOP)/doa_top_shift_%.lib: $(HANDOFF_TOP)/doa_top.shift.%.sdc $(HANDOFF_TOP)/doa_top_layout_%.lib \
+                       $(HANDOFF_TOP)/doa_top.v flow/handoff/budget_liberty.py flow/handoff/budget_wrapper.py
+	$(PYTHON) flow/handoff/budget_liberty.py --sdc $< --netlist $(HANDOFF_TOP)/doa_top.v --layout $(word 2,$^) --out $@
+
 handoff-views: handoff-engine-copies handoff-top-copies \
                $(foreach run,$(mode_corners),$(HANDOFF_ENGINE)/doa_engine.$(run).sdc $(HANDOFF_TOP)/doa_top.$(run).sdc) \
-               $(HANDOFF_TOP)/doa_top.lef $(LAYOUT_MODELS) $(BUDGET_VIEWS)
+               $(HANDOFF_TOP)/doa_top.lef $(LAYOUT_MODELS) $(BUDGET_VIEWS) $(SHIFT_BUDGET_VIEWS)
+
+# Resolve the power intent in the hand-off netlists
+# Each level's UPF is read against its netlist for the logic names and
+# against its netlist with supplies, where every supply port, net and pin
+# that it names must exist and sit on the named net.
+UPF_CHECKS := $(HANDOFF_CHECKS)/upf
+
+$(UPF_CHECKS)/doa_engine.%.log: $(HANDOFF_ENGINE)/doa_engine.v power/check_upf.tcl power/doa_engine.upf | handoff-engine-copies
+	@mkdir -p $(@D)
+	DESIGN=doa_engine NETLIST=$(HANDOFF_ENGINE)/doa_engine$(if $(filter physical,$*),.physical).v SUPPLIES=$(if $(filter physical,$*),1,0) UPF=$(HANDOFF_ENGINE)/doa_engine.upf \
+	  $(OPENROAD) power/check_upf.tcl > $@.new 2>&1 || { grep -i 'upf' $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -i 'upf' $@
+
+$(UPF_CHECKS)/doa_top.%.log: $(HANDOFF_TOP)/doa_top.v power/check_upf.tcl power/doa_top.upf | handoff-engine-copies handoff-top-copies
+	@mkdir -p $(@D)
+	DESIGN=doa_top NETLIST=$(HANDOFF_TOP)/doa_top$(if $(filter physical,$*),.physical).v SUPPLIES=$(if $(filter physical,$*),1,0) UPF=$(HANDOFF_TOP)/doa_top.upf \
+	  ENGINE_LEF=$(HANDOFF_ENGINE)/doa_engine.lef $(OPENROAD) power/check_upf.tcl > $@.new 2>&1 || { grep -i 'upf' $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -i 'upf' $@
+
+handoff-upf: $(foreach level,doa_engine doa_top,$(UPF_CHECKS)/$(level).logical.log $(UPF_CHECKS)/$(level).physical.log)
 
 # Read the timing views back
 # Each level is timed from its hand-off netlist, parasitics and constraints
@@ -663,39 +708,45 @@ ENGINE_READBACK = $(foreach run,$(mode_corners),$(HANDOFF_CHECKS)/doa_engine.$(r
 TOP_READBACK = $(foreach run,$(mode_corners),$(HANDOFF_CHECKS)/doa_top.$(run).tsv)
 
 handoff-timing: $(ENGINE_READBACK) $(TOP_READBACK)
-	$(PYTHON) flow/handoff/compare_slack.py $(ENGINE_READBACK) --level doa_engine \
+	$(PYTHON) flow/handoff/compare_slack.py $(ENGINE_READBACK) --level $(ENGINE_NAME) \
 	  --report $(ENGINE_SIGNOFF)/report.json --modes $(HANDOFF_MODES) --corners $(call upper,$(HANDOFF_CORNERS))
-	$(PYTHON) flow/handoff/compare_slack.py $(TOP_READBACK) --level doa_top \
+	$(PYTHON) flow/handoff/compare_slack.py $(TOP_READBACK) --level $(TOP_NAME) \
 	  --report $(TOP_SIGNOFF)/report.json --modes $(HANDOFF_MODES) --corners $(call upper,$(HANDOFF_CORNERS))
 
 # Time the top's Liberty views at the port budgets
 # A chip that gives the block exactly its budgets must see every port's
 # slack at zero with the budget view, and no negative slack with the layout
-# model, which shows that the layout honours the budget view.
-$(HANDOFF_CHECKS)/budget.%.sdc: $(HANDOFF_TOP)/doa_top.func.%.sdc $(HANDOFF_TOP)/doa_top.v flow/handoff/budget_wrapper.py
+# model, which shows that the layout honours the budget view. Each mode with
+# budget views (func and shift) gets its own wrapper.
+BUDGET_MODES := func shift
+budget_view = $(HANDOFF_TOP)/doa_top_$(if $(filter shift,$(1)),shift_)$(2).lib
+
+.SECONDEXPANSION:
+$(HANDOFF_CHECKS)/budget.%.sdc: $(HANDOFF_TOP)/doa_top.$$(call mode_of,$$*).$$(call corner_of,$$*).sdc $(HANDOFF_TOP)/doa_top.v \
+                                flow/handoff/budget_wrapper.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/handoff/budget_wrapper.py --netlist $(HANDOFF_TOP)/doa_top.v --sdc $< --out $(HANDOFF_CHECKS)/budget.$*
 
-$(HANDOFF_CHECKS)/budget_view.%.tsv: $(HANDOFF_TOP)/doa_top_%.lib $(HANDOFF_CHECKS)/budget.%.sdc flow/handoff/budget_view_timing.tcl
-	CORNER=$(call upper,$*) LIBERTY=$< WRAPPER=$(HANDOFF_CHECKS)/budget.$* SCRATCH=$(HANDOFF_CHECKS) RESULT=$@ \
+$(HANDOFF_CHECKS)/budget_view.%.tsv: $$(call budget_view,$$(call mode_of,$$*),$$(call corner_of,$$*)) $(HANDOFF_CHECKS)/budget.%.sdc \
+                                     flow/handoff/budget_view_timing.tcl
+	CORNER=$(call upper,$(call corner_of,$*)) LIBERTY=$< WRAPPER=$(HANDOFF_CHECKS)/budget.$* SCRATCH=$(HANDOFF_CHECKS) RESULT=$@ \
 	  $(STA) flow/handoff/budget_view_timing.tcl > $(HANDOFF_LOGS)/budget_view_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/budget_view_$*.log; exit 1; }
 	@tail -1 $(HANDOFF_LOGS)/budget_view_$*.log
 
-$(HANDOFF_CHECKS)/budget.%.tsv: $(HANDOFF_TOP)/doa_top_layout_%.lib $(HANDOFF_CHECKS)/budget.%.sdc flow/handoff/budget_timing.tcl
-	CORNER=$(call upper,$*) LIBERTY=$< WRAPPER=$(HANDOFF_CHECKS)/budget.$* RESULT=$@ $(STA) flow/handoff/budget_timing.tcl \
-	  > $(HANDOFF_LOGS)/budget_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/budget_$*.log; exit 1; }
+$(HANDOFF_CHECKS)/budget.%.tsv: $(HANDOFF_TOP)/doa_top_layout_$$(call corner_of,$$*).lib $(HANDOFF_CHECKS)/budget.%.sdc flow/handoff/budget_timing.tcl
+	MODE=$(call mode_of,$*) CORNER=$(call upper,$(call corner_of,$*)) LIBERTY=$< WRAPPER=$(HANDOFF_CHECKS)/budget.$* RESULT=$@ \
+	  $(STA) flow/handoff/budget_timing.tcl > $(HANDOFF_LOGS)/budget_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/budget_$*.log; exit 1; }
 	cat $@
 
-BUDGET_WRAPPERS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/budget.$(corner).sdc)
-BUDGET_VIEW_READBACK = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/budget_view.$(corner).tsv)
-LAYOUT_BUDGET_READBACK = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/budget.$(corner).tsv)
+budget_runs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/$(1).$(2).$(corner).$(3))
 
-handoff-budgets: $(BUDGET_WRAPPERS) $(BUDGET_VIEW_READBACK) $(LAYOUT_BUDGET_READBACK)
-	$(PYTHON) flow/handoff/check_budget_view.py \
-	  $(foreach corner,$(HANDOFF_CORNERS),--run $(HANDOFF_CHECKS)/budget_view.$(corner).tsv $(HANDOFF_TOP)/doa_top.func.$(corner).sdc)
-	$(PYTHON) flow/handoff/compare_slack.py $(LAYOUT_BUDGET_READBACK) --level doa_top --report $(TOP_SIGNOFF)/report.json \
-	  --modes func --corners $(call upper,$(HANDOFF_CORNERS)) --at-least 0
+handoff-budgets: $(foreach mode,$(BUDGET_MODES),$(call budget_runs,budget,$(mode),sdc) \
+                   $(call budget_runs,budget_view,$(mode),tsv) $(call budget_runs,budget,$(mode),tsv))
+	$(foreach mode,$(BUDGET_MODES),$(PYTHON) flow/handoff/check_budget_view.py \
+	  $(foreach corner,$(HANDOFF_CORNERS),--run $(HANDOFF_CHECKS)/budget_view.$(mode).$(corner).tsv $(HANDOFF_TOP)/doa_top.$(mode).$(corner).sdc) &&) true
+	$(foreach mode,$(BUDGET_MODES),$(PYTHON) flow/handoff/compare_slack.py $(call budget_runs,budget,$(mode),tsv) --level $(TOP_NAME) \
+	  --report $(TOP_SIGNOFF)/report.json --modes $(mode) --corners $(call upper,$(HANDOFF_CORNERS)) --at-least 0 &&) true
 
 # Read the databases, physical netlists and abstracts back
 handoff-layout: handoff-views
@@ -717,11 +768,16 @@ handoff-layout: handoff-views
 handoff-run-name:
 	@test -n "$(HANDOFF_RUN)" || { echo "handoff: name the run, as in make handoff HANDOFF_RUN=018"; exit 1; }
 
-handoff: handoff-run-name handoff-views handoff-timing handoff-budgets handoff-layout
-	$(PYTHON) flow/handoff/manifest.py $(HANDOFF_ENGINE) --run $(HANDOFF_RUN)
-	$(PYTHON) flow/handoff/manifest.py $(HANDOFF_TOP) --run $(HANDOFF_RUN)
+# The stamps are checked again just before, so that the manifests name the
+# commit whose inputs built the layout.
+handoff: handoff-run-name handoff-stamps handoff-views handoff-upf handoff-timing handoff-budgets handoff-layout
+	$(CHECK_STAMPS)
+	$(PYTHON) flow/handoff/manifest.py $(HANDOFF_ENGINE) --run $(HANDOFF_RUN) --product '$(HANDOFF_PRODUCT)' \
+	  --signoff $(ENGINE_NAME) $(ENGINE_SIGNOFF) --stamps $(HANDOFF_CHECKS)/stamps.tsv
+	$(PYTHON) flow/handoff/manifest.py $(HANDOFF_TOP) --run $(HANDOFF_RUN) --product '$(HANDOFF_PRODUCT)' \
+	  --signoff $(TOP_NAME) $(TOP_SIGNOFF) --stamps $(HANDOFF_CHECKS)/stamps.tsv
 
-.PHONY: handoff handoff-run-name handoff-views handoff-timing handoff-budgets handoff-layout
+.PHONY: handoff handoff-run-name handoff-stamps handoff-views handoff-upf handoff-timing handoff-budgets handoff-layout
 
 # Check that the read-backs fail on damaged copies
 # Each check reads one damaged copy beside intact views and must fail on it:
@@ -729,12 +785,16 @@ handoff: handoff-run-name handoff-views handoff-timing handoff-budgets handoff-l
 # abstract with a moved pin and with a wider outline, the top's abstract with
 # a bump shape moved onto the other rail, the engine's DEF with a wider die,
 # its physical netlist without one filler, the top's slow layout model with a
-# setup 300 ps later on one input, and its slow budget view with a setup 50 ps
-# later on one input.
+# setup 300 ps later on one input, its slow budget views of both modes with a
+# setup 50 ps later on one input, its UPF naming a clamp pin that synthesis
+# removed and naming another engine's clamp enable, and a copy of the build
+# folder whose stamps differ from the checkout.
 HANDOFF_BROKEN := $(HANDOFF)/broken
 BROKEN_ENGINE := $(HANDOFF_BROKEN)/doa_engine
+STAMP_BUILD := $(HANDOFF_BROKEN)/build
 
-handoff-broken: handoff-views $(HANDOFF_CHECKS)/budget.ss.sdc $(HANDOFF_CHECKS)/budget.ss.tsv $(HANDOFF_CHECKS)/budget_view.ss.tsv
+handoff-broken: handoff-views $(foreach mode,$(BUDGET_MODES),$(HANDOFF_CHECKS)/budget.$(mode).ss.sdc \
+                  $(HANDOFF_CHECKS)/budget.$(mode).ss.tsv $(HANDOFF_CHECKS)/budget_view.$(mode).ss.tsv)
 	rm -rf $(HANDOFF_BROKEN)
 	mkdir -p $(BROKEN_ENGINE)
 	for view in doa_engine.v doa_engine.ss.spef doa_engine.odb doa_engine.def; do \
@@ -744,7 +804,7 @@ handoff-broken: handoff-views $(HANDOFF_CHECKS)/budget.ss.sdc $(HANDOFF_CHECKS)/
 	  --setup-uncertainty 40
 	GATE_VIEWS=$(GATE_VIEWS) DESIGN=doa_engine MODE=func CORNER=SS HANDOFF_DIR=$(BROKEN_ENGINE) RESULT=$(HANDOFF_BROKEN)/doa_engine.func.ss.tsv \
 	  $(STA) flow/handoff/timing.tcl > $(HANDOFF_BROKEN)/timing.log 2>&1 || { tail -20 $(HANDOFF_BROKEN)/timing.log; exit 1; }
-	! $(PYTHON) flow/handoff/compare_slack.py $(HANDOFF_BROKEN)/doa_engine.func.ss.tsv --level doa_engine \
+	! $(PYTHON) flow/handoff/compare_slack.py $(HANDOFF_BROKEN)/doa_engine.func.ss.tsv --level $(ENGINE_NAME) \
 	  --report $(ENGINE_SIGNOFF)/report.json --modes func --corners SS > $(HANDOFF_BROKEN)/timing.compare.log
 	cat $(HANDOFF_BROKEN)/timing.compare.log
 	grep -q '^setup/func/SS .* FAIL$$' $(HANDOFF_BROKEN)/timing.compare.log
@@ -779,21 +839,62 @@ handoff-broken: handoff-views $(HANDOFF_CHECKS)/budget.ss.sdc $(HANDOFF_CHECKS)/
 	grep -q '^doa_engine netlist: FAIL, FILLER' $(HANDOFF_BROKEN)/netlist.log
 	@echo "handoff-broken: top budget view at the port budgets"
 	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_TOP)/doa_top_ss.lib $(HANDOFF_BROKEN)/doa_top_ss.lib --late-setup 's_axis_tdata[20]' 50
-	CORNER=SS LIBERTY=$(HANDOFF_BROKEN)/doa_top_ss.lib WRAPPER=$(HANDOFF_CHECKS)/budget.ss SCRATCH=$(HANDOFF_BROKEN) \
+	CORNER=SS LIBERTY=$(HANDOFF_BROKEN)/doa_top_ss.lib WRAPPER=$(HANDOFF_CHECKS)/budget.func.ss SCRATCH=$(HANDOFF_BROKEN) \
 	  RESULT=$(HANDOFF_BROKEN)/budget_view.ss.tsv $(STA) flow/handoff/budget_view_timing.tcl > $(HANDOFF_BROKEN)/budget_view.log 2>&1 \
 	  || { tail -20 $(HANDOFF_BROKEN)/budget_view.log; exit 1; }
 	! $(PYTHON) flow/handoff/check_budget_view.py --run $(HANDOFF_BROKEN)/budget_view.ss.tsv $(HANDOFF_TOP)/doa_top.func.ss.sdc \
 	  > $(HANDOFF_BROKEN)/budget_view.check.log
 	grep -v ' ok$$' $(HANDOFF_BROKEN)/budget_view.check.log
 	grep -qE '^FAIL setup s_axis_tdata\[20\] SS: slack -(49\.99|50\.00)' $(HANDOFF_BROKEN)/budget_view.check.log
+	@echo "handoff-broken: top shift budget view at the port budgets"
+	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_TOP)/doa_top_shift_ss.lib $(HANDOFF_BROKEN)/doa_top_shift_ss.lib --late-setup 'scan_in[2]' 50
+	CORNER=SS LIBERTY=$(HANDOFF_BROKEN)/doa_top_shift_ss.lib WRAPPER=$(HANDOFF_CHECKS)/budget.shift.ss SCRATCH=$(HANDOFF_BROKEN) \
+	  RESULT=$(HANDOFF_BROKEN)/budget_view.shift.ss.tsv $(STA) flow/handoff/budget_view_timing.tcl > $(HANDOFF_BROKEN)/budget_view.shift.log 2>&1 \
+	  || { tail -20 $(HANDOFF_BROKEN)/budget_view.shift.log; exit 1; }
+	! $(PYTHON) flow/handoff/check_budget_view.py --run $(HANDOFF_BROKEN)/budget_view.shift.ss.tsv $(HANDOFF_TOP)/doa_top.shift.ss.sdc \
+	  > $(HANDOFF_BROKEN)/budget_view.shift.check.log
+	grep -v ' ok$$' $(HANDOFF_BROKEN)/budget_view.shift.check.log
+	grep -qE '^FAIL setup scan_in\[2\] SS: slack -(49\.99|50\.00)' $(HANDOFF_BROKEN)/budget_view.shift.check.log
 	@echo "handoff-broken: top layout model at the port budgets"
 	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_TOP)/doa_top_layout_ss.lib $(HANDOFF_BROKEN)/doa_top_layout_ss.lib --late-setup 's_axis_tdata[20]' 300
-	CORNER=SS LIBERTY=$(HANDOFF_BROKEN)/doa_top_layout_ss.lib WRAPPER=$(HANDOFF_CHECKS)/budget.ss RESULT=$(HANDOFF_BROKEN)/budget.ss.tsv \
+	MODE=func CORNER=SS LIBERTY=$(HANDOFF_BROKEN)/doa_top_layout_ss.lib WRAPPER=$(HANDOFF_CHECKS)/budget.func.ss RESULT=$(HANDOFF_BROKEN)/budget.ss.tsv \
 	  $(STA) flow/handoff/budget_timing.tcl > $(HANDOFF_BROKEN)/budget.log 2>&1 || { tail -20 $(HANDOFF_BROKEN)/budget.log; exit 1; }
-	! $(PYTHON) flow/handoff/compare_slack.py $(HANDOFF_BROKEN)/budget.ss.tsv --level doa_top \
+	! $(PYTHON) flow/handoff/compare_slack.py $(HANDOFF_BROKEN)/budget.ss.tsv --level $(TOP_NAME) \
 	  --report $(TOP_SIGNOFF)/report.json --modes func --corners SS --at-least 0 > $(HANDOFF_BROKEN)/budget.compare.log
 	cat $(HANDOFF_BROKEN)/budget.compare.log
 	grep -q '^setup/func/SS .* FAIL$$' $(HANDOFF_BROKEN)/budget.compare.log
+	@echo "handoff-broken: power intent naming a pin that the netlist does not hold"
+	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_TOP)/doa_top.upf $(HANDOFF_BROKEN)/missing.upf \
+	  --replace 'u_power.clamp_enable\[3\]$$_SDFF_PP0_/QN' u_clamp3/open
+	! DESIGN=doa_top NETLIST=$(HANDOFF_TOP)/doa_top.v UPF=$(HANDOFF_BROKEN)/missing.upf ENGINE_LEF=$(HANDOFF_ENGINE)/doa_engine.lef \
+	  $(OPENROAD) power/check_upf.tcl > $(HANDOFF_BROKEN)/missing.upf.log 2>&1
+	grep 'FAIL' $(HANDOFF_BROKEN)/missing.upf.log
+	grep -q 'FAIL, set_isolation iso_engine3: no net or pin u_clamp3/open in doa_top.v' $(HANDOFF_BROKEN)/missing.upf.log
+	@echo "handoff-broken: power intent naming another engine's clamp enable"
+	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_TOP)/doa_top.upf $(HANDOFF_BROKEN)/swapped.upf \
+	  --replace 'u_power.clamp_enable\[1\]' 'u_power.clamp_enable\[2\]'
+	! DESIGN=doa_top NETLIST=$(HANDOFF_TOP)/doa_top.v UPF=$(HANDOFF_BROKEN)/swapped.upf ENGINE_LEF=$(HANDOFF_ENGINE)/doa_engine.lef \
+	  $(OPENROAD) power/check_upf.tcl > $(HANDOFF_BROKEN)/swapped.upf.log 2>&1
+	grep 'FAIL' $(HANDOFF_BROKEN)/swapped.upf.log
+	grep -q 'FAIL, set_isolation iso_engine1: .* outputs of u_engine1 drive no gate' $(HANDOFF_BROKEN)/swapped.upf.log
+	@echo "handoff-broken: stamps of a copied build folder"
+	mkdir -p $(STAMP_BUILD)
+	for stage in synth engine engine_be top signoff; do cp -rs $(abspath $(BUILD))/$$stage $(STAMP_BUILD)/; done
+	for stamp in $$(cd $(BUILD) && find synth engine engine_be top -maxdepth 1 -name '*.stamp'); do \
+	  rm $(STAMP_BUILD)/$$stamp; sed 's|  $(BUILD)/|  $(STAMP_BUILD)/|' $(BUILD)/$$stamp > $(STAMP_BUILD)/$$stamp; done
+	sed -i -E 's|^[0-9a-f]{12}(.*  flow/engine/route\.tcl)$$|000000000000\1|' $(STAMP_BUILD)/engine_be/route.stamp
+	! $(MAKE) --no-print-directory handoff BUILD=$(STAMP_BUILD) HANDOFF_RUN=broken > $(HANDOFF_BROKEN)/stamps.log 2>&1
+	grep '^FAIL\|^stamps: FAIL' $(HANDOFF_BROKEN)/stamps.log
+	grep -q '^FAIL $(STAMP_BUILD)/engine_be/route.stamp: flow/engine/route.tcl: the checked-out file differs' $(HANDOFF_BROKEN)/stamps.log
+	test -z "$$(find $(STAMP_BUILD)/handoff -name manifest.tsv)"
+	@echo "handoff-broken: stamps of a build folder with a stage's output changed after the next stage read it"
+	sed 's|  $(BUILD)/|  $(STAMP_BUILD)/|' $(BUILD)/engine_be/route.stamp > $(STAMP_BUILD)/engine_be/route.stamp
+	rm $(STAMP_BUILD)/engine/floorplan.def
+	{ cat $(BUILD)/engine/floorplan.def; echo '# changed'; } > $(STAMP_BUILD)/engine/floorplan.def
+	! $(MAKE) --no-print-directory handoff BUILD=$(STAMP_BUILD) HANDOFF_RUN=broken > $(HANDOFF_BROKEN)/chain.log 2>&1
+	grep '^FAIL\|^stamps: FAIL' $(HANDOFF_BROKEN)/chain.log
+	grep -q '^FAIL $(STAMP_BUILD)/engine/global.stamp: $(STAMP_BUILD)/engine/floorplan.def: the built file differs' $(HANDOFF_BROKEN)/chain.log
+	test -z "$$(find $(STAMP_BUILD)/handoff -name manifest.tsv)"
 	@echo "handoff-broken: every read-back failed on its damaged copy, as it must"
 
 .PHONY: handoff-broken

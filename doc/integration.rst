@@ -164,13 +164,80 @@ Clamps and power intent
 
 Every engine output is ANDed in the top with that engine's clamp enable, so
 an engine that is off reads as all zeros. The clamps are ordinary gates
-(``u_clamp0`` to ``u_clamp7``), because the library has no isolation cells.
-``power/doa_top.upf`` describes the two domains (``PD_TOP`` on VDD and
-``PD_ENGINE`` on VDD_AE), the supply states and the chip states ``RUN``
+(``u_clamp0`` to ``u_clamp7`` in the RTL), because the library has no
+isolation cells. ``doa_top.upf`` describes the two domains (``PD_TOP`` on VDD
+and ``PD_ENGINE`` on VDD_AE), the supply states and the chip states ``RUN``
 and ``STANDBY``, and describes each clamp as an isolation strategy on the
-existing gates, so no cell is to be inserted for it. ``power/doa_engine.upf``
+existing gates, so no cell is to be inserted for it. ``doa_engine.upf``
 gives the engine's single domain. ``scan_en`` also opens the clamps, so scan
 must be applied with VDD_AE on.
+
+Both files name objects of the hand-off netlists. Synthesis merges each clamp
+into the select logic of the result merge, so no clamp instance or net keeps
+its name. Each strategy therefore names the QN pin of the sequencer's clamp
+enable register, which synthesis keeps by name and which is high while the
+engine's outputs are forced to 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 50 16
+
+   * - strategy
+     - elements
+     - isolation signal
+     - sense
+   * - ``iso_engineN``
+     - ``u_engineN``
+     - ``u_power.clamp_enable\[N\]$_SDFF_PP0_/QN``
+     - high
+
+The strategies leave out ``scan_en``, which opens the clamps as well. For a
+power-aware simulation of the RTL, name the register ``u_power/clamp_enable``
+(bit N, sense low) in place of the QN pin.
+
+The hand-off reads each level's UPF against that level's netlist
+(``LEVEL.v``) and against its netlist with supplies (``LEVEL.physical.v``),
+and fails on any name that it cannot find:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - object
+     - example
+     - must exist
+   * - domain element
+     - ``u_engine0``
+     - as an instance in both netlists
+   * - isolation signal
+     - ``u_power.clamp_enable\[0\]$_SDFF_PP0_/QN``
+     - as a net or an output pin in both netlists
+   * - port attribute
+     - ``result_data``
+     - as a port of ``doa_engine``
+   * - supply port
+     - ``VDD``, ``VDD_AE``, ``VSS``
+     - as a port of ``LEVEL.physical.v``
+   * - supply net
+     - ``VDD_AE``
+     - as a net of ``LEVEL.physical.v``
+   * - engine supply pin
+     - ``u_engine0/VDD``
+     - as a supply pin of the engine in both netlists, and on the named net
+       in ``LEVEL.physical.v``
+   * - supply set, domain, state
+     - ``SS_ENGINE``, ``PD_ENGINE``, ``ON``
+     - declared in the UPF before its first use
+
+The routed DEF gives VDD_AE no pin, because it enters through the bumps
+alone, so the hand-off adds a ``VDD_AE`` port to ``doa_top.physical.v`` to
+match the LEF's bump pins and the UPF. The check also follows each isolation
+signal forward through buffers and inverters and through at most four gates
+of more inputs, and requires every output of the strategy's engine that
+drives anything to reach a gate in that cone. A strategy that names another
+engine's enable fails there. In run 021 each engine had 69 such outputs, all
+reached, and 3 outputs that nothing reads (``result_data[29]`` to
+``result_data[31]``).
 
 Channel table
 -------------
@@ -248,11 +315,11 @@ Hand-off views
 
 ``make handoff HANDOFF_RUN=NAME`` builds the views below from the routed
 databases and the sign-off runs, one folder a level under
-``build/handoff/``, and reads every view back. It fails if a view is missing
-or a read-back does not agree. ``make handoff-broken`` damages a copy of each
-kind of view and shows that its read-back fails. Each folder has a manifest
-(``manifest.tsv``) with every file's size and SHA-256, the commit, whether
-the tree was clean, and the run that made it.
+``build/handoff/``, and reads every view back. It first checks that the
+layout was built from the checked-out inputs (see `Stamps and manifests`_),
+and fails if a view is missing or a read-back does not agree. ``make
+handoff-broken`` damages a copy of each kind of view, of each UPF and of the
+layout's stamps, and shows that each check fails on it.
 
 .. list-table::
    :header-rows: 1
@@ -279,15 +346,17 @@ the tree was clean, and the run that made it.
        equals a labelled GDS pin shape, and every supply shape lies on its
        own rail's metal
    * - Liberty
-     - ``LEVEL_ss.lib``, ``_tt``, ``_ff``, and the top's layout models
+     - ``LEVEL_ss.lib``, ``_tt``, ``_ff``, the top's shift budget views
+       ``doa_top_shift_ss.lib`` and so on, and its layout models
        ``doa_top_layout_ss.lib`` and so on
      - the engine's views and the top's layout models one corner a session,
        from the functional constraints without the port drivers, and the
-       top's budget views from its hand-off SDC (see `Timing views`_)
+       top's budget views from its functional and shift SDC (see `Timing
+       views`_)
      - the engine's views serve the top's timing read-back, the top's
        budget views give every port a slack of 0 within 1 ps at exactly the
-       budgets in a chip-side wrapper, and its layout models meet the
-       budgets there
+       budgets of their mode in a chip-side wrapper, and its layout models
+       meet the budgets of both modes there
    * - netlist
      - ``LEVEL.v`` and ``LEVEL.physical.v`` (with fill, taps and supplies)
      - written from the DEF
@@ -304,9 +373,11 @@ the tree was clean, and the run that made it.
      - netlist, SPEF and SDC alone give sign-off's setup and hold slacks
        within 1 ps in every mode at SS, TT and FF
    * - UPF
-     - ``doa_top.upf``, ``doa_engine.upf``
+     - ``LEVEL.upf``
      - ``power/``
-     - not read back (see below)
+     - every name resolved in both netlists of its level, and each clamp
+       signal traced to its engine's outputs (see `Clamps and power
+       intent`_)
    * - bump map
      - ``doa_top.bumps.tsv``
      - the top's bump script
@@ -323,15 +394,79 @@ views that pass every edge, and recovery, removal and clock-gating checks.
 The ODB is the place-and-route tool's own format, and the DEF is the portable
 copy.
 
-The UPF applies to the RTL hierarchy. Its isolation strategies name each
-clamp's enable by its RTL pin (``u_clamp0/open`` to ``u_clamp7/open``), which
-the synthesized and final netlists do not hold, because synthesis flattens
-the clamps into unnamed nets and gates, while every other name in the UPF
-(the supplies, both domains and the eight engines with their supply pins)
-resolves in the netlist. Use the UPF as it stands for power-aware simulation
-and checks of the RTL, and at netlist level treat the clamps as the design's
-own AND gates, already placed and timed, so that no tool inserts or expects
-isolation cells for them.
+Products
+~~~~~~~~
+
+The Makefile builds two products from one checkout. The design of the
+specification builds in ``build/`` and is signed off as ``doa_engine`` and
+``doa_top``. The derivative ``compact``, which has a narrower engine, builds
+in ``build/compact/`` and is signed off as ``doa_engine-compact`` and
+``doa_top-compact``. To hand it off, run::
+
+   make handoff VARIANT=compact HANDOFF_RUN=NAME
+
+This takes the layout from ``build/compact/`` and the sign-off reports from
+``build/compact/signoff/doa_engine-compact`` and
+``build/compact/signoff/doa_top-compact``, and writes the views to
+``build/compact/handoff/``. The modules, and so the file names, are
+``doa_engine`` and ``doa_top`` in both products, so the manifests name the
+product and its sign-off runs, and the timing read-back fails on a sign-off
+report of another product. The compact product has no layout yet, so its
+hand-off has only been run as far as the stamp check, which stops it.
+
+Stamps and manifests
+~~~~~~~~~~~~~~~~~~~~
+
+Every stage of both levels leaves a stamp beside its output: the tool
+versions and thread count, then the SHA-256 of each input. Before any view is
+written, the hand-off asks make which inputs each stamp of the chain would
+list now (synthesis of both levels, the engine from floorplan to final, and
+the top from floorplan to GDS), and requires that:
+
+* every stamp exists, lists those inputs and names the installed tools,
+* every committed input hashes as it is checked out, and
+* every built input (such as the floorplan DEF that global placement read)
+  hashes as the next stage read it.
+
+A difference stops the hand-off before any view or manifest is written, with
+a line such as this one from ``make handoff-broken``:
+
+.. code-block:: text
+
+   FAIL build/handoff/broken/build/engine_be/route.stamp: flow/engine/route.tcl: the checked-out file differs from the one that built the layout (stamp 000000000000, now f97ce812cc09)
+
+The check runs again just before the manifests are written. Each folder then
+has a manifest (``manifest.tsv``) with these lines, followed by every file's
+size and SHA-256:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - line
+     - content
+   * - ``design``
+     - ``doa_engine`` or ``doa_top``
+   * - ``product``
+     - ``design of the specification`` or ``derivative compact``
+   * - ``signoff``
+     - the level's sign-off name and folder, and the SHA-256 of its
+       ``report.json``
+   * - ``run``
+     - the run that made the views (``HANDOFF_RUN``)
+   * - ``commit``
+     - ``git rev-parse HEAD``, whose stamped inputs built the layout
+   * - ``stamped inputs``
+     - the number of committed files that the stamps name, and any of them
+       with uncommitted changes
+   * - ``stamps``
+     - the stages checked and their built inputs
+   * - ``tree``
+     - whether any file of the checkout differs from the commit
+
+The last outputs of the chain (the engine's final database and DEF, and the
+top's GDS) are not hashed by any stamp, so the check does not see one that
+was changed after its stage ran.
 
 Timing views
 ------------
@@ -372,8 +507,17 @@ and the SS and FF views for hold.
 
 ``rst_n`` and ``pwr_good`` have no arcs. They are asynchronous, and the SDC
 bounds only the block's own wire to the first synchronizer stage, which the
-block's sign-off covers. The scan ports carry their functional budgets, so
-time scan shift with the ``shift`` SDC.
+block's sign-off covers.
+
+Scan shift has budget views of its own, ``doa_top_shift_ss.lib``,
+``doa_top_shift_tt.lib`` and ``doa_top_shift_ff.lib``. They are made in the
+same way from the ``shift`` SDC of their corner, with T = 10 ns and every
+port at 5 ns, and they give every port a slack of 0 in the same chip-side
+wrapper. Load them in place of the functional views in your chip's shift
+analysis, with the shift mode's clock and uncertainty. The modes need
+separate files because a Liberty cell holds one set of arcs for each pair of
+pins. In the functional views the scan ports carry their functional budgets
+with ``scan_en`` low.
 
 
 Estimates

@@ -45,33 +45,35 @@ add_power_state PD_TOP \
 
 # Engine output clamps
 # ASAP7 has no isolation cell and no always-on buffer, so the clamps are the
-# design's own AND gates in the top (u_clamp0 to u_clamp7, beside each
-# engine's pins). Each strategy below describes those gates: outputs of one
-# engine forced to 0 while the clamp's open signal (the sequencer's clamp
-# enable ORed with scan_en) is low. No cell is to be inserted for them.
+# design's own AND gates in the top, beside each engine's pins. Each strategy
+# below describes those gates, and no cell is to be inserted for them.
+# Synthesis flattens the clamps into unnamed gates, so each strategy names the
+# QN pin of the sequencer's clamp enable register, which is kept by name and
+# is high while the engine's outputs are forced to 0. scan_en also opens the
+# clamps, which the strategies leave out because scan runs with VDD_AE on.
 set_isolation iso_engine0 -domain PD_ENGINE -elements u_engine0 \
-  -applies_to outputs -clamp_value 0 -isolation_signal u_clamp0/open -isolation_sense low \
+  -applies_to outputs -clamp_value 0 -isolation_signal {u_power.clamp_enable\[0\]$_SDFF_PP0_/QN} -isolation_sense high \
   -isolation_supply SS_TOP -location parent
 set_isolation iso_engine1 -domain PD_ENGINE -elements u_engine1 \
-  -applies_to outputs -clamp_value 0 -isolation_signal u_clamp1/open -isolation_sense low \
+  -applies_to outputs -clamp_value 0 -isolation_signal {u_power.clamp_enable\[1\]$_SDFF_PP0_/QN} -isolation_sense high \
   -isolation_supply SS_TOP -location parent
 set_isolation iso_engine2 -domain PD_ENGINE -elements u_engine2 \
-  -applies_to outputs -clamp_value 0 -isolation_signal u_clamp2/open -isolation_sense low \
+  -applies_to outputs -clamp_value 0 -isolation_signal {u_power.clamp_enable\[2\]$_SDFF_PP0_/QN} -isolation_sense high \
   -isolation_supply SS_TOP -location parent
 set_isolation iso_engine3 -domain PD_ENGINE -elements u_engine3 \
-  -applies_to outputs -clamp_value 0 -isolation_signal u_clamp3/open -isolation_sense low \
+  -applies_to outputs -clamp_value 0 -isolation_signal {u_power.clamp_enable\[3\]$_SDFF_PP0_/QN} -isolation_sense high \
   -isolation_supply SS_TOP -location parent
 set_isolation iso_engine4 -domain PD_ENGINE -elements u_engine4 \
-  -applies_to outputs -clamp_value 0 -isolation_signal u_clamp4/open -isolation_sense low \
+  -applies_to outputs -clamp_value 0 -isolation_signal {u_power.clamp_enable\[4\]$_SDFF_PP0_/QN} -isolation_sense high \
   -isolation_supply SS_TOP -location parent
 set_isolation iso_engine5 -domain PD_ENGINE -elements u_engine5 \
-  -applies_to outputs -clamp_value 0 -isolation_signal u_clamp5/open -isolation_sense low \
+  -applies_to outputs -clamp_value 0 -isolation_signal {u_power.clamp_enable\[5\]$_SDFF_PP0_/QN} -isolation_sense high \
   -isolation_supply SS_TOP -location parent
 set_isolation iso_engine6 -domain PD_ENGINE -elements u_engine6 \
-  -applies_to outputs -clamp_value 0 -isolation_signal u_clamp6/open -isolation_sense low \
+  -applies_to outputs -clamp_value 0 -isolation_signal {u_power.clamp_enable\[6\]$_SDFF_PP0_/QN} -isolation_sense high \
   -isolation_supply SS_TOP -location parent
 set_isolation iso_engine7 -domain PD_ENGINE -elements u_engine7 \
-  -applies_to outputs -clamp_value 0 -isolation_signal u_clamp7/open -isolation_sense low \
+  -applies_to outputs -clamp_value 0 -isolation_signal {u_power.clamp_enable\[7\]$_SDFF_PP0_/QN} -isolation_sense high \
   -isolation_supply SS_TOP -location parent
 
 # Engine inputs

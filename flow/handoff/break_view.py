@@ -19,6 +19,7 @@ def main():
     group.add_argument("--drop-filler", action="store_true", help="netlist: leave out the first filler instance")
     group.add_argument("--late-setup", nargs=2, metavar=("PIN", "PS"), help="Liberty: add PS to the pin's setup tables")
     group.add_argument("--shift-bump", nargs=2, metavar=("NET", "UM"), help="LEF: move the net's first bump shape along x")
+    group.add_argument("--replace", nargs=2, metavar=("OLD", "NEW"), help="any text: replace every OLD by NEW")
     arguments = parser.parse_args()
     text = arguments.source.read_text()
 
@@ -41,6 +42,9 @@ def main():
         pattern = rf"(PIN {re.escape(net)}\n.*?CLASS BUMP ;.*?RECT\s+)(\S+)(\s+\S+\s+)(\S+)"
         text, count = re.subn(pattern, lambda m: f"{m.group(1)}{float(m.group(2)) + shift:.3f}{m.group(3)}"
                               f"{float(m.group(4)) + shift:.3f}", text, count=1, flags=re.S)
+    elif arguments.replace:
+        count = text.count(arguments.replace[0])
+        text = text.replace(*arguments.replace)
     else:
         pin, shift = arguments.late_setup[0], float(arguments.late_setup[1])
         start = text.find(f'pin("{pin}")')

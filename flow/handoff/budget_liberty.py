@@ -181,7 +181,7 @@ def bit_names(ports):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--sdc", required=True, type=Path, help="hand-off functional constraints of one corner")
+    parser.add_argument("--sdc", required=True, type=Path, help="hand-off constraints of one mode and corner")
     parser.add_argument("--netlist", required=True, type=Path, help="hand-off netlist of the top, for its ports")
     parser.add_argument("--layout", required=True, type=Path, help="layout model of the same corner, for pin loads")
     parser.add_argument("--out", required=True, type=Path)
@@ -277,9 +277,8 @@ def main():
                      if not (isinstance(item, Group) and item.kind == "lu_table_template" and item.argument not in used)]
     cell.items = [item for item in cell.items if not (isinstance(item, str) and item.startswith("timing_model_type"))]
 
-    # Name the view after the corner
-    corner = re.search(r"\.(\w+)\.sdc$", arguments.sdc.name).group(1)
-    library.head = f"library (doa_top_{corner})"
+    # Name the library after the view's file, which names the corner and any mode but func
+    library.head = f"library ({arguments.out.stem})"
     library.items = [item for item in library.items if not (isinstance(item, str) and item.startswith("comment"))]
     library.items.insert(0, f'comment : "port budgets of {arguments.sdc.name}, taken from {middle:.3f} ps"')
     note = (f"/* Budget view written by flow/handoff/budget_liberty.py from {arguments.sdc.name}, with the pin loads "

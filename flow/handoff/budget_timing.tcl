@@ -19,4 +19,4 @@ read_verilog $wrapper.v
 link_design doa_top_chip
 read_sdc $wrapper.sdc
 source flow/handoff/slacks.tcl
-record_worst_slacks doa_top_chip func $corner $::env(RESULT)
+record_worst_slacks doa_top_chip $::env(MODE) $corner $::env(RESULT)

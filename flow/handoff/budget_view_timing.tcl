@@ -13,15 +13,16 @@ link_design doa_top_chip
 set input [open $wrapper.sdc]
 set text [read $input]
 close $input
-set output [open $::env(SCRATCH)/budget_view.[string tolower $corner].sdc w]
+set pins_sdc $::env(SCRATCH)/[file tail $wrapper].view.sdc
+set output [open $pins_sdc w]
 foreach line [split $text "\n"] {
   if {![string match set_driving_cell* $line]} { puts $output $line }
 }
 close $output
-read_sdc $::env(SCRATCH)/budget_view.[string tolower $corner].sdc
+read_sdc $pins_sdc
 
-# Time the scan ports too
-# Functional mode holds scan_en low, which would leave its own check untimed.
+# Time scan_en too
+# Each mode holds scan_en by case analysis, which would leave its own check untimed.
 unset_case_analysis [get_ports scan_en]
 
 # Keep the view's arcs free of derating

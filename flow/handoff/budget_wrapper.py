@@ -33,7 +33,7 @@ def read_ports(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, type=Path, help="hand-off netlist of the top")
-    parser.add_argument("--sdc", required=True, type=Path, help="hand-off functional constraints of one corner")
+    parser.add_argument("--sdc", required=True, type=Path, help="hand-off constraints of one mode and corner")
     parser.add_argument("--out", required=True, type=Path, help="stem of the wrapper's .v and .sdc")
     arguments = parser.parse_args()
 

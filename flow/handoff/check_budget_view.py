@@ -35,8 +35,12 @@ def main():
                         help="read-back result of one corner and the hand-off constraints it was derived from")
     arguments = parser.parse_args()
 
+    modes = {re.search(r"\.(\w+)\.\w+\.sdc$", constraints).group(1) for _, constraints in arguments.run}
+    if len(modes) != 1:
+        sys.exit(f"FAIL the runs mix the modes {', '.join(sorted(modes))}")
+    label = f"doa_top {modes.pop()} budget view"
     failures = 0
-    print(f"doa_top budget view: every port's slack within {TOLERANCE_NS * 1e3:g} ps of zero")
+    print(f"{label}: every port's slack within {TOLERANCE_NS * 1e3:g} ps of zero")
     print(f"{'corner':6} {'ports':16} {'check':13} {'count':>5} {'worst ps':>9} {'best ps':>9}  result")
     for result, constraints in arguments.run:
         corner = re.search(r"\.(\w+)\.sdc$", constraints).group(1).upper()
@@ -71,9 +75,9 @@ def main():
             print(f"{corner:6} {group:16} {kind:13} {len(values):5d} {worst:9.3f} {best:9.3f}  {verdict}")
 
     if failures:
-        print(f"doa_top budget view: FAIL, port checks missing, unexpected or off the budgets: {failures}")
+        print(f"{label}: FAIL, port checks missing, unexpected or off the budgets: {failures}")
         return 1
-    print("doa_top budget view: PASS, the view gives exactly the port budgets at every corner")
+    print(f"{label}: PASS, the view gives exactly the port budgets at every corner")
     return 0
 
 

@@ -11,8 +11,10 @@ KINDS = ("setup", "hold", "output_setup", "output_hold")
 TOLERANCE_NS = 0.001
 
 
-def read_signoff(path):
+def read_signoff(path, name):
     report = json.loads(path.read_text())
+    if report.get("name") != name:
+        sys.exit(f"FAIL {path} is the sign-off of {report.get('name')}, not {name}")
     items = report.get("checks", {}).get("slack", {}).get("items")
     if not items:
         sys.exit(f"FAIL {path} has no slack items")
@@ -41,14 +43,14 @@ def read_readback(paths):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("results", nargs="+", type=Path, help="read-back results, one file a mode and corner")
-    parser.add_argument("--level", required=True)
+    parser.add_argument("--level", required=True, help="sign-off name of the level, which the report must carry")
     parser.add_argument("--report", required=True, type=Path, help="the level's sign-off report.json")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--at-least", type=float, help="hold each item to this slack in ns, with sign-off's shown beside it")
     arguments = parser.parse_args()
 
-    signoff = read_signoff(arguments.report)
+    signoff = read_signoff(arguments.report, arguments.level)
     readback = read_readback(arguments.results)
 
     # Compare every item, and fail on one that either side lacks

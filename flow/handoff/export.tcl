@@ -32,8 +32,23 @@ dict for {name master} $used {
 }
 puts "physical-only masters: [lsort $physical]"
 
-# Write both netlists
+# Write the logical netlist
 write_verilog -remove_cells $physical $folder/$design.v
+
+# Give every supply net a port
+# The top's VDD_AE enters through the bumps alone and has no pin in the routed
+# DEF, so the physical netlist would hold it as a wire. The abstract gives it
+# bump pins and the power intent a supply port, so the netlist gets one too.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} && [llength [$net getBTerms]] == 0} {
+    set bterm [odb::dbBTerm_create $net [$net getName]]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    puts "supply port added for [$net getName]"
+  }
+}
+
+# Write the physical netlist
 write_verilog -include_pwr_gnd $folder/$design.physical.v
 puts "netlists written to $folder/$design.v and $folder/$design.physical.v"
 

@@ -27,25 +27,44 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=Path)
     parser.add_argument("--run", required=True, help="name of the run that made the views, such as 018")
+    parser.add_argument("--product", required=True, help="design of the specification, or the derivative's name")
+    parser.add_argument("--signoff", nargs=2, required=True, metavar=("NAME", "FOLDER"), help="the level's sign-off run")
+    parser.add_argument("--stamps", required=True, type=Path, help="record of the stamp check, which must have passed")
     arguments = parser.parse_args()
 
-    # Record the source
+    # Take the commit from the stamp check
+    # The check writes its record only when every stamp of the layout agrees
+    # with the checkout, so the commit is the one whose inputs built it.
+    if not arguments.stamps.is_file():
+        sys.exit(f"FAIL {arguments.stamps} is missing, so the layout's stamps were not checked")
+    record = dict(line.split("\t", 1) for line in arguments.stamps.read_text().splitlines() if "\t" in line)
+    for key in ("commit", "stamped inputs", "stamps"):
+        if key not in record:
+            sys.exit(f"FAIL {arguments.stamps} has no {key} line")
     commit = git("rev-parse", "HEAD").strip()
+    if record["commit"] != commit:
+        sys.exit(f"FAIL {arguments.stamps} was written at commit {record['commit'][:12]}, the checkout is at {commit[:12]}")
     changes = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
     state = "clean" if not changes else f"modified ({len(changes)} paths differ from the commit)"
+    report = Path(arguments.signoff[1]) / "report.json"
+    if not report.is_file():
+        sys.exit(f"FAIL {report} is missing")
 
     # Hash every file but the manifest
     manifest = arguments.folder / "manifest.tsv"
     files = sorted(path for path in arguments.folder.rglob("*") if path.is_file() and path != manifest)
     if not files:
         sys.exit(f"FAIL {arguments.folder} holds no file")
-    lines = [f"# design\t{arguments.folder.name}", f"# run\t{arguments.run}", f"# commit\t{commit}",
-             f"# tree\t{state}", "file\tbytes\tsha256"]
+    lines = [f"# design\t{arguments.folder.name}", f"# product\t{arguments.product}",
+             f"# signoff\t{arguments.signoff[0]}\t{arguments.signoff[1]}\treport.json {digest(report)}",
+             f"# run\t{arguments.run}", f"# commit\t{commit}", f"# stamped inputs\t{record['stamped inputs']}",
+             f"# stamps\t{record['stamps']}", f"# tree\t{state}", "file\tbytes\tsha256"]
     for path in files:
         print(f"hashing {path}")
         lines.append(f"{path.relative_to(arguments.folder)}\t{path.stat().st_size}\t{digest(path)}")
     manifest.write_text("\n".join(lines) + "\n")
-    print(f"{manifest}: {len(files)} files, run {arguments.run}, commit {commit[:12]}, tree {state}")
+    print(f"{manifest}: {len(files)} files, {arguments.product}, sign-off {arguments.signoff[0]}, run {arguments.run}, "
+          f"commit {commit[:12]}, stamped inputs {record['stamped inputs']}, tree {state}")
     return 0
 
 
