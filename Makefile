@@ -403,7 +403,7 @@ channels-top: $(TOP)/floorplan.odb
 pictures: $(ENGINE_BE)/final.png $(TOP)/final.odb
 	@mkdir -p $(PICTURES)
 	cp $(ENGINE_BE)/final.png $(PICTURES)/engine_routed.png
-	QT_QPA_PLATFORM=offscreen TOP_OUT=$(TOP) IMAGE_STAGE=final IMAGE_RESOLUTION=0.927 IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" \
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) IMAGE_STAGE=final IMAGE_RESOLUTION=0.927 IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" \
 	  openroad -gui -no_splash -exit flow/top/image.tcl
 	cp $(TOP)/final.png $(PICTURES)/top_routed.png
 

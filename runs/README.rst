@@ -259,3 +259,39 @@ is an estimate.
      - n/a
      - every view of both levels from run 018's databases, read back;
        timing within 0.034 ps of sign-off
+   * - 020
+     - top
+     - ingress hold repair, sign-off's slack groups
+     - d33263f
+     - +27.8
+     - 0
+     - +10.6 (FF)
+     - n/a
+     - n/a
+     - 198,930 die
+     - the ingress inputs' hold repaired to a 4 ps margin of their own,
+       trunk buffers kept from setup repair; was +18.9 and +7.7
+   * - 021
+     - both
+     - hand-off checks
+     - 4ee5b53
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - UPF names resolved in the hand-off netlists, layout stamps checked
+       against the checkout, shift budget views; each fails on a bad input
+   * - 022
+     - both, compact
+     - outline candidates to routing and flat timing
+     - 4ee5b53
+     - +18.6 flat (2,500 sites)
+     - 0
+     - +10.3 flat (FF)
+     - 0
+     - 0
+     - 15,799 and 168,124 die
+     - 2,608, 2,500 and 2,400 sites tried; 2,400 fails flat hold by 2.8 ps
+       and the 70% placed rule; 2,500 taken
