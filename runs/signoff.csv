@@ -13,6 +13,20 @@ doa_engine,setup_slack_ns,0.025069
 doa_engine,synth_cells,44718
 doa_engine,timed_endpoints,38079
 doa_engine,wire_length_um,312078
+doa_engine-compact,bench_cell_cycles,25572
+doa_engine-compact,bench_sustained_cycles,25540
+doa_engine-compact,cell_area_um2,7462.28
+doa_engine-compact,core_area_um2,15527.7
+doa_engine-compact,die_area_um2,15798.9
+doa_engine-compact,excepted_endpoints,0
+doa_engine-compact,exceptions,4
+doa_engine-compact,hold_slack_ns,0.01202
+doa_engine-compact,period_ns,0.943
+doa_engine-compact,power_mw,86.1402
+doa_engine-compact,setup_slack_ns,0.028463
+doa_engine-compact,synth_cells,44718
+doa_engine-compact,timed_endpoints,38079
+doa_engine-compact,wire_length_um,297706
 doa_top,bench_cell_cycles,25572
 doa_top,bench_sustained_cycles,25540
 doa_top,cell_area_um2,1487.45
