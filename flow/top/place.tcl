@@ -122,7 +122,9 @@ repair_design_free_scan_enable
 # Each input is received by a buffer beside its pin, so that the outside
 # driver sees one known load; repair leaves a port alone when its loads are
 # close and few. The buffers are kept from later repair, which would take
-# out the one on rst_n, whose only load is the reset synchronizer.
+# out the one on rst_n, whose only load is the reset synchronizer. Where
+# repair has already buffered a port, its buffers are kept in the same way,
+# because later repair took out the one on pwr_good at 2,500 engine sites.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 foreach port [$block getBTerms] {
@@ -132,7 +134,10 @@ foreach port [$block getBTerms] {
   set logic [lmap load [$net getITerms] {
     expr {[regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]] ? [continue] : $load}
   }]
-  if {$logic eq ""} continue
+  if {$logic eq ""} {
+    foreach load [$net getITerms] { [$load getInst] setDoNotTouch 1 }
+    continue
+  }
   set name [string map {[ _ ] _} [$port getName]]
   set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$name"]
   set box [[lindex [$port getBPins] 0] getBBox]
