@@ -434,7 +434,14 @@ ir-maps-broken:
 scan-segments-top: $(TOP)/placed.odb
 	$(PYTHON) tests/scan/top_segments.py $(TOP)/placed.def
 
-.PHONY: scan-segments-top
+# The same trace must fail on a copy whose last engine reaches no clamp
+scan-segments-top-broken: $(TOP)/placed.odb
+	$(PYTHON) tests/scan/top_segments.py $(TOP)/placed.def --cut-clamp 1 --cut-def $(TOP)/broken_clamp.def > /dev/null
+	! $(PYTHON) tests/scan/top_segments.py $(TOP)/broken_clamp.def > $(TOP)/broken_clamp.log 2>&1
+	tail -1 $(TOP)/broken_clamp.log
+	grep -q '^top_segments: FAIL u_engine7/scan_out\[1\] reaches 0 clamp gates' $(TOP)/broken_clamp.log
+
+.PHONY: scan-segments-top scan-segments-top-broken
 
 # The committed feed points must be the bump map's
 power-sources-check: $(TOP)/grid.odb
@@ -516,6 +523,7 @@ signoff-top: final-top
 	signoff run signoff/doa_top.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF)
 
 OWN_CHECKS = flat-timing floorplan-rules-engine floorplan-rules-broken slvt-synth slvt-routed channels-top scan-segments-top \
+             scan-segments-top-broken \
              power-sources-check standby-sim reset-sim scan-sim-engine scan-sim-engine-broken scan-sim-top \
              scan-sim-top-broken ir-maps ir-maps-broken
 
@@ -556,7 +564,20 @@ signoff-inputs-broken: $(ENGINE_SIGNOFF)/report.json
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-.PHONY: signoff-top signoff release engine-signoff-earlier signoff-inputs-broken
+# Own checks again beside standing sign-off runs
+# After a change to the project's own checks alone, each level's sign-off
+# run stands only where every input that it read equals the checkout; the
+# comparison stops the step otherwise. Every own check then runs again.
+recheck: route-engine final-top
+	$(PYTHON) flow/checks/signoff_inputs.py --report $(ENGINE_SIGNOFF)/report.json > $(BUILD)/recheck_engine.log \
+	  || { grep -v '^same' $(BUILD)/recheck_engine.log; exit 1; }
+	grep -v '^same' $(BUILD)/recheck_engine.log
+	$(PYTHON) flow/checks/signoff_inputs.py --report $(TOP_SIGNOFF)/report.json > $(BUILD)/recheck_top.log \
+	  || { grep -v '^same' $(BUILD)/recheck_top.log; exit 1; }
+	grep -v '^same' $(BUILD)/recheck_top.log
+	CHECK_LOGS=$(BUILD)/ci TOP_NETLIST=$(TOP)/final.v bash tests/ci_checks.sh $(OWN_CHECKS) signoff-inputs-broken
+
+.PHONY: signoff-top signoff release recheck engine-signoff-earlier signoff-inputs-broken
 
 # Flat timing of the top with every engine's own netlist and parasitics
 flat-timing: $(TOP)/final.odb $(ENGINE_BE)/final.odb

@@ -35,6 +35,7 @@ def main():
     parser.add_argument("--chains", type=int, default=4)
     parser.add_argument("--first-stage", default="first_stage", help="name part of a synchronizer's first flop")
     parser.add_argument("--cut", metavar="CHAIN:FLOP", help="also write a copy with this flop's scan input cut")
+    parser.add_argument("--cut-clamp", type=int, metavar="CHAIN", help="also write a copy with this chain's clamp input cut")
     parser.add_argument("--cut-def", help="where the cut copy goes")
     args = parser.parse_args()
 
@@ -83,18 +84,32 @@ def main():
                 hops.extend(next_hops(outputs.get((inst, "Y")), port, depth + 1))
         return hops
 
+    # Clamp gates that a net reaches, through buffers and inverters
+    # Placement repair may buffer an engine output ahead of its clamp.
+    def clamps_on(net, depth=0):
+        found = []
+        for inst, pin in loads.get(net, []):
+            master = masters.get(inst, "")
+            if CLAMP.match(master):
+                found.append((inst, pin, net))
+            elif depth < 16 and (BUFFER.match(master) or INVERTER.match(master)) and pin == "A":
+                found.extend(clamps_on(outputs.get((inst, "Y")), depth + 1))
+        return found
+
     # Trace each segment from the last engine's clamp to its port
     orders = []
+    clamp_inputs = {}
     for chain in range(args.chains):
         port = f"scan_out[{chain}]"
         engine_pin = f"scan_out[{chain}]"
         engine_net = nets_of.get((args.engine, engine_pin))
         if engine_net is None:
             fail(f"{args.engine}/{engine_pin} has no net")
-        clamps = [inst for inst, pin in loads.get(engine_net, []) if CLAMP.match(masters.get(inst, ""))]
+        clamps = clamps_on(engine_net)
         if len(clamps) != 1:
             fail(f"{args.engine}/{engine_pin} reaches {len(clamps)} clamp gates, not one")
-        net = outputs.get((clamps[0], "Y"))
+        clamp_inputs[chain] = clamps[0]
+        net = outputs.get((clamps[0][0], "Y"))
         order = []
         repeaters = 0
         while True:
@@ -159,19 +174,25 @@ def main():
     if open_enables:
         fail(f"{len(open_enables)} enables not on scan_en, such as {open_enables[0]}")
 
-    # Cut one scan input for a bad copy
-    if args.cut:
-        chain, index = (int(part) for part in args.cut.split(":"))
-        flop = orders[chain][index]
-        connection = f"( {flop} SI )"
-        net = next(net for net, members in loads.items() if (flop, "SI") in members)
+    # Cut one scan input, or one clamp's input, for a bad copy
+    def write_cut(net, inst, pin, what):
+        connection = f"( {inst} {pin} )"
         start, stop = net_spans[net]
         body = text[start:stop]
         if body.count(connection) != 1:
-            sys.exit(f"top_segments: cannot cut {flop}")
+            sys.exit(f"top_segments: cannot cut {inst}/{pin}")
         with open(args.cut_def, "w") as target:
             target.write(text[:start] + body.replace(connection, "") + text[stop:])
-        print(f"top_segments: SI of {flop} (segment {chain}, flop {index}) cut in {args.cut_def}")
+        print(f"top_segments: {pin} of {inst} ({what}) cut in {args.cut_def}")
+
+    if args.cut:
+        chain, index = (int(part) for part in args.cut.split(":"))
+        flop = orders[chain][index]
+        net = next(net for net, members in loads.items() if (flop, "SI") in members)
+        write_cut(net, flop, "SI", f"segment {chain}, flop {index}")
+    if args.cut_clamp is not None:
+        inst, pin, net = clamp_inputs[args.cut_clamp]
+        write_cut(net, inst, pin, f"clamp of segment {args.cut_clamp}")
 
     print(f"top_segments: PASS {args.chains} segments of {lengths} flops")
 
