@@ -153,3 +153,100 @@ eased. A row is planned until the test or run that covers it has passed.
        ninth stage, and the threshold is in the same units.
      - ``early`` run
      - passes (``early``, exact-ranking cell)
+
+Release 1.1
+-----------
+
+The derivative ``compact`` was reviewed by reading before its layout, and
+release 1.0's hand-off and worst paths after its release run. The rows below
+follow the same rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C-1
+     - Replacing the outline on the main build set the start utilization to
+       about 62%, against the specification's 54%, and the floorplan rule
+       that holds the setting failed.
+     - high
+     - The narrower outline is a derivative built beside the default build,
+       with its own outline file. The floorplan rules hold each product to
+       its own file.
+     - release run, both products' floorplan rules, CI
+     - passes (run 024, both products' floorplan rules; CI)
+   * - C-2
+     - A narrower engine could lose 20 ps on the magnitude paths, pass the
+       engine's own sign-off and fail flat timing, which is 8 ps tighter.
+     - high
+     - The outline is judged by flat timing, run on the first routed
+       candidate.
+     - flat timing at SS and FF of every candidate and of the release run
+     - passes (runs 022 and 024, flat +14.8 ps setup, +11.9 ps hold)
+   * - C-3
+     - A width computed from 62% rounded up to 2,620 sites, a 16,551 um²
+       engine and a 175,444 um² top, each just over its goal.
+     - medium
+     - The outline is a site count, and both goals stand in the
+       derivative's own configuration.
+     - sign-off's goals at both levels of the derivative
+     - passes (run 024, goals at both levels)
+   * - C-4
+     - The top's committed bump feed points reached x = 697.5 um, outside a
+       595 um die and off the rails that moved with the engines.
+     - high
+     - The derivative's bump map and feed points are made from its own die
+       and committed beside those of the default build.
+     - ``power-sources-check`` and sign-off's IR check of the derivative's
+       top
+     - passes (run 024, feed points and IR)
+   * - C-5
+     - ``runs/signoff.csv`` held only the default build's areas, 12 to 13%
+       above the derivative's, so its record check failed at both levels.
+     - medium
+     - The derivative is signed off under its own names with its own rows,
+       made by a whole run with ``--record`` before its release run.
+     - the derivative's record check in the release run
+     - passes (record run 023, compared in run 024)
+   * - C-6
+     - A hand-off over a build folder that held another commit's or
+       product's layout wrote a manifest naming the checked-out commit, and
+       every read-back passed. Release 1.0 was named by a local tag.
+     - high
+     - Each product builds in its own folder, the hand-off compares every
+       stage's stamps with the checkout before it writes a manifest, and the
+       README names each release by its commit.
+     - ``make handoff-broken`` (changed stamp, changed built file)
+     - passes (run 025, ``handoff-broken``)
+   * - H-1
+     - The UPF named each clamp's isolation signal by an RTL pin that the
+       flat netlist does not hold, so no power-aware check of the hand-off
+       netlist could resolve the strategies.
+     - medium
+     - The strategies name the clamp enable register's output, and the
+       hand-off resolves every name of each level's UPF in its netlists.
+     - ``make handoff`` and ``make handoff-broken`` (missing name, wrong
+       engine's enable)
+     - passes (run 025)
+   * - H-2
+     - The top's worst setup path ran through four hold buffers ahead of an
+       ingress input's port buffer.
+     - medium
+     - The hold check is real and both entries need the same delay, so it
+       stays on the trunk, but the ingress ends are repaired to a margin of
+       their own and their buffers are kept from setup repair.
+     - run 020, then both tops' sign-off in the release run
+     - passes (runs 020 and 024)
+   * - H-3
+     - The top's Liberty budget views had no shift-mode budgets.
+     - low
+     - Shift budget views at the 10 ns clock beside the functional ones,
+       read back at zero slack.
+     - ``make handoff`` and ``make handoff-broken``
+     - passes (run 025)

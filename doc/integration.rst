@@ -51,7 +51,7 @@ Each engine has its own LVT tree of about 200 ps at SS and 117 ps at FF,
 and the top's tree is balanced against it, so that the engines' port
 registers and the stations' registers see the same clock.
 
-.. list-table:: Clock arrival after the edge at ``clk``
+.. list-table:: Clock arrival after the edge at ``clk``, design of the specification (R from run 024, mean arrivals from the layouts of run 018)
    :header-rows: 1
    :widths: 50 15 15 15
 
@@ -60,9 +60,9 @@ registers and the stations' registers see the same clock.
      - TT
      - FF
    * - reference arrival R of the port budgets (hand-off SDC)
-     - 527 ps
+     - 528 ps
      - 395 ps
-     - 321 ps
+     - 320 ps
    * - mean arrival at the top's registers, flat design
      - 558 ps
      -
@@ -291,23 +291,23 @@ sign-off runs:
    * - VDD_AE, bumps to engine pins
      - 1.42%
      - 2.0%
-     - 018, top
+     - 024, top
    * - VDD_AE, inside an engine
      - 0.30%
      - 0.4%
-     - 018, engine
+     - 024, engine
    * - VDD
-     - 0.40%
+     - 0.39%
      - 2.0%
-     - 018, top
+     - 024, top
    * - VSS
      - 1.13%
      - 2.0%
-     - 018, top
+     - 024, top
 
 The block draws 696 mW at the workload's load, 86.5 mW in each engine of
 which 60.7 mW is in its SRAMs. Static drop is linear in current, so at 1.25
-times the load VDD_AE drops 1.25 x (1.42% + 0.30%) = 2.2% against the 3%
+times the load VDD_AE drops 1.25 x (1.42% + 0.30%) = 2.1% against the 3%
 target. The IR maps in the hand-off folder show each rail at that factor.
 
 Hand-off views
@@ -411,8 +411,8 @@ This takes the layout from ``build/compact/`` and the sign-off reports from
 ``build/compact/handoff/``. The modules, and so the file names, are
 ``doa_engine`` and ``doa_top`` in both products, so the manifests name the
 product and its sign-off runs, and the timing read-back fails on a sign-off
-report of another product. The compact product has no layout yet, so its
-hand-off has only been run as far as the stamp check, which stops it.
+report of another product. Hand-off run 025 made and read back every view
+of both products from the release run's layouts and sign-off reports.
 
 Stamps and manifests
 ~~~~~~~~~~~~~~~~~~~~
@@ -519,6 +519,55 @@ separate files because a Liberty cell holds one set of arcs for each pair of
 pins. In the functional views the scan ports carry their functional budgets
 with ``scan_en`` low.
 
+
+Derivative compact
+------------------
+
+The derivative ``compact`` has the same ports, budgets, power sequence,
+clamps, scan chains and timing views as the design of the specification.
+Only its outline, bumps and the figures that follow them differ. Its engine
+core is 2,500 sites wide in place of 3,008, and the engine's pins stay on
+the spine edge in the same order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - design of the specification
+     - derivative ``compact``
+   * - engine die
+     - 163.512 x 116.100 um
+     - 136.080 x 116.100 um
+   * - top die
+     - 704.376 x 282.420 um
+     - 595.296 x 282.420 um
+   * - channels between engines
+     - 10.152 um
+     - 10.368 um
+   * - bumps (VSS, VDD_AE, VDD)
+     - 70 (35, 28, 7)
+     - 60 (30, 24, 6), 3 VDD_AE over each engine
+   * - reference arrival R at SS, TT, FF
+     - 527.7, 394.9, 319.6 ps (run 024)
+     - 448.2, 337.2, 274.9 ps (run 024)
+   * - drop on VDD_AE, bumps to engine pins
+     - 1.42% (run 024)
+     - 1.30% (run 024)
+   * - drop inside an engine
+     - 0.30% (run 024)
+     - 0.30% (run 024)
+   * - drop on VDD and VSS
+     - VDD 0.39%, VSS 1.13% (run 024)
+     - VDD 0.40%, VSS 1.16% (run 024)
+   * - power at the workload's load
+     - 696.2 mW (run 024)
+     - 693.0 mW (run 024)
+
+Take the derivative's bump map, LEF and IR maps from its own hand-off
+folder (``build/compact/handoff/doa_top``), since its bumps sit elsewhere on
+a narrower die. At 1.25 times the load its VDD_AE drops 1.25 x (1.30% + 0.30%) = 2.0%
+against the 3% target.
 
 Estimates
 ---------

@@ -295,3 +295,50 @@ is an estimate.
      - 15,799 and 168,124 die
      - 2,608, 2,500 and 2,400 sites tried; 2,400 fails flat hold by 2.8 ps
        and the 70% placed rule; 2,500 taken
+   * - 023
+     - both, compact
+     - record sign-off of the derivative
+     - 13720a6, fac2161
+     - +28.5, +27.5
+     - 0
+     - +12.0, +8.3 (FF)
+     - 0
+     - 0
+     - 15,799 and 168,123 die
+     - engine SIGNOFF PASS with its rows recorded; the top's run failed only
+       on the port buffer of ``pwr_good``, kept from then on (792bf5b)
+   * - 024
+     - both, both products
+     - release 1.1 sign-off from a clean checkout
+     - 5f70534, daec3b2
+     - +25.1, +36.7; +28.5, +19.6
+     - 0
+     - +11.8, +6.0; +12.0, +11.1 (FF)
+     - 0
+     - 0
+     - 18,984 and 198,930; 15,799 and 168,123 die
+     - SIGNOFF PASS at both levels of both products under the release bars;
+       own checks again at daec3b2 after the segment tracer was mended
+   * - 025
+     - both, both products
+     - hand-off views of release 1.1
+     - daec3b2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every view of both products from run 024, read back; stamps checked
+   * - 026
+     - top, both products
+     - slack rows recorded again
+     - daec3b2
+     - +36.7, +19.6
+     - 0
+     - +6.0, +11.1 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``--only slack --record`` on run 024's layouts, so that the record
+       holds the release's figures

@@ -34,11 +34,11 @@ doa_top,core_area_um2,26983.1
 doa_top,die_area_um2,198930
 doa_top,excepted_endpoints,12
 doa_top,exceptions,7
-doa_top,hold_slack_ns,0.007663
+doa_top,hold_slack_ns,0.006035
 doa_top,max_delays_ns,0.943
 doa_top,period_ns,0.943
 doa_top,power_mw,696.2
-doa_top,setup_slack_ns,0.018881
+doa_top,setup_slack_ns,0.036687
 doa_top,synth_cells,5267
 doa_top,timed_endpoints,14904
 doa_top,wire_length_um,231708
@@ -49,11 +49,11 @@ doa_top-compact,core_area_um2,22683.2
 doa_top-compact,die_area_um2,168123
 doa_top-compact,excepted_endpoints,12
 doa_top-compact,exceptions,7
-doa_top-compact,hold_slack_ns,0.008254
+doa_top-compact,hold_slack_ns,0.011079
 doa_top-compact,max_delays_ns,0.943
 doa_top-compact,period_ns,0.943
 doa_top-compact,power_mw,692.98
-doa_top-compact,setup_slack_ns,0.027524
+doa_top-compact,setup_slack_ns,0.019622
 doa_top-compact,synth_cells,5267
 doa_top-compact,timed_endpoints,14904
 doa_top-compact,wire_length_um,207865
