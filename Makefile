@@ -38,7 +38,10 @@ BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(p.split()[0].remo
 
 # Content stamps
 # A stage is redone when the hash of its inputs changes, not when their dates
-# do, because every checkout gets new dates.
+# do, because every checkout gets new dates. A layout stage is stamped on the
+# database that it reads, not on the DEF beside it, because an ECO can change
+# a flag that only the database holds (dont_touch, a LOCKED placement).
+# write_db gives the same bytes each time that it writes the same database.
 define stamp
 	@mkdir -p $(dir $@)
 	@{ echo "$(TOOL_VERSIONS) threads=$(THREADS)"; sha256sum $(1); } > $@.new
@@ -96,13 +99,13 @@ floorplan-engine: $(ENGINE)/floorplan.odb
 
 # Engine placement
 $(ENGINE)/global.stamp: FORCE $(ENGINE)/floorplan.odb
-	$(call stamp,$(ENGINE)/floorplan.def flow/common/session.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/engine/global_place.tcl)
+	$(call stamp,$(ENGINE)/floorplan.odb flow/common/session.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/engine/global_place.tcl)
 
 $(ENGINE)/global.odb: $(ENGINE)/global.stamp
 	$(LAYOUT_ENV) $(LAYOUT) -log $(ENGINE)/global.log flow/engine/global_place.tcl
 
 $(ENGINE)/placed.stamp: FORCE $(ENGINE)/global.odb
-	$(call stamp,$(ENGINE)/global.def flow/common/session.tcl flow/engine/detail_place.tcl)
+	$(call stamp,$(ENGINE)/global.odb flow/common/session.tcl flow/engine/detail_place.tcl)
 
 $(ENGINE)/placed.odb: $(ENGINE)/placed.stamp
 	$(LAYOUT_ENV) $(LAYOUT) -log $(ENGINE)/placed.log flow/engine/detail_place.tcl
@@ -275,25 +278,25 @@ ENGINE_BE := $(BUILD)/engine_be
 BE_ENV = OUT=$(ENGINE_BE) THREADS=$(THREADS)
 
 $(ENGINE_BE)/cts.stamp: FORCE $(ENGINE)/placed.odb
-	$(call stamp,$(ENGINE)/placed.def flow/common/platform.tcl flow/common/session.tcl flow/engine/corners.tcl flow/engine/cts.tcl tools/hooks/clock_tree.tcl constraints/doa_engine.clock.sdc constraints/doa_engine.func.sdc constraints/doa_engine.ports.sdc)
+	$(call stamp,$(ENGINE)/placed.odb flow/common/platform.tcl flow/common/session.tcl flow/engine/corners.tcl flow/engine/cts.tcl tools/hooks/clock_tree.tcl constraints/doa_engine.clock.sdc constraints/doa_engine.func.sdc constraints/doa_engine.ports.sdc)
 
 $(ENGINE_BE)/cts.odb: $(ENGINE_BE)/cts.stamp
 	$(BE_ENV) PLACED=$(ENGINE)/placed.odb $(LAYOUT) -log $(ENGINE_BE)/cts.log flow/engine/cts.tcl
 
 $(ENGINE_BE)/route.stamp: FORCE $(ENGINE_BE)/cts.odb
-	$(call stamp,$(ENGINE_BE)/cts.def flow/engine/corners.tcl flow/engine/route.tcl)
+	$(call stamp,$(ENGINE_BE)/cts.odb flow/engine/corners.tcl flow/engine/route.tcl)
 
 $(ENGINE_BE)/route.odb: $(ENGINE_BE)/route.stamp
 	$(BE_ENV) $(LAYOUT) -log $(ENGINE_BE)/route.log flow/engine/route.tcl
 
 $(ENGINE_BE)/eco.stamp: FORCE $(ENGINE_BE)/route.odb
-	$(call stamp,$(ENGINE_BE)/route.def flow/engine/eco.tcl tools/hooks/route_repair.tcl)
+	$(call stamp,$(ENGINE_BE)/route.odb flow/engine/eco.tcl tools/hooks/route_repair.tcl)
 
 $(ENGINE_BE)/eco.odb: $(ENGINE_BE)/eco.stamp
 	$(BE_ENV) $(LAYOUT) -log $(ENGINE_BE)/eco.log flow/engine/eco.tcl
 
 $(ENGINE_BE)/final.stamp: FORCE $(ENGINE_BE)/eco.odb
-	$(call stamp,$(ENGINE_BE)/eco.def flow/engine/corners.tcl flow/engine/finish.tcl tools/hooks/extract.tcl constraints/doa_engine.shift.sdc)
+	$(call stamp,$(ENGINE_BE)/eco.odb flow/engine/corners.tcl flow/engine/finish.tcl tools/hooks/extract.tcl constraints/doa_engine.shift.sdc)
 
 $(ENGINE_BE)/final.odb: $(ENGINE_BE)/final.stamp
 	$(BE_ENV) $(LAYOUT) -log $(ENGINE_BE)/final.log flow/engine/finish.tcl
@@ -338,39 +341,39 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(TOP_ENV) $(LAYOUT) -log $(TOP)/floorplan.log flow/top/floorplan.tcl
 
 $(TOP)/grid.stamp: FORCE $(TOP)/floorplan.odb
-	$(call stamp,$(TOP)/floorplan.def flow/top/grid.tcl flow/bumps/bump_map.py)
+	$(call stamp,$(TOP)/floorplan.odb flow/top/grid.tcl flow/bumps/bump_map.py)
 
 $(TOP)/grid.odb: $(TOP)/grid.stamp
 	$(TOP_ENV) $(LAYOUT) -log $(TOP)/grid.log flow/top/grid.tcl
 	$(PYTHON) flow/bumps/bump_map.py --outline $(TOP)/outline.tsv --out $(TOP) > $(TOP)/bumps.log
 
 $(TOP)/placed.stamp: FORCE $(TOP)/grid.odb
-	$(call stamp,$(TOP)/grid.def $(ENGINE_BE)/doa_engine_ss.lib constraints/doa_top.*.sdc $(TOP_COMMON) flow/top/place.tcl flow/top/scan.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl)
+	$(call stamp,$(TOP)/grid.odb $(ENGINE_BE)/doa_engine_ss.lib constraints/doa_top.*.sdc $(TOP_COMMON) flow/top/place.tcl flow/top/scan.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl)
 
 $(TOP)/placed.odb: $(TOP)/placed.stamp
 	$(TOP_ENV) ENGINE_LIB=$(ENGINE_BE)/doa_engine_ss.lib $(LAYOUT) -log $(TOP)/place.log flow/top/place.tcl
 
 $(TOP)/cts.stamp: FORCE $(TOP)/placed.odb
-	$(call stamp,$(TOP)/placed.def $(ENGINE_BE)/doa_engine_ss.lib $(ENGINE_BE)/doa_engine_ff.lib $(TOP_COMMON) flow/top/cts.tcl)
+	$(call stamp,$(TOP)/placed.odb $(ENGINE_BE)/doa_engine_ss.lib $(ENGINE_BE)/doa_engine_ff.lib $(TOP_COMMON) flow/top/cts.tcl)
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(TOP_ENV) $(LAYOUT) -log $(TOP)/cts.log flow/top/cts.tcl
 
 $(TOP)/route.stamp: FORCE $(TOP)/cts.odb
-	$(call stamp,$(TOP)/cts.def $(TOP_COMMON) flow/top/route.tcl tools/hooks/routed_timing.tcl)
+	$(call stamp,$(TOP)/cts.odb $(TOP_COMMON) flow/top/route.tcl tools/hooks/routed_timing.tcl)
 
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(TOP_ENV) $(LAYOUT) -log $(TOP)/route.log flow/top/route.tcl
 
 $(TOP)/final.stamp: FORCE $(TOP)/route.odb
-	$(call stamp,$(TOP)/route.def $(TOP_COMMON) flow/top/finish.tcl flow/top/keepout.py)
+	$(call stamp,$(TOP)/route.odb $(TOP_COMMON) flow/top/finish.tcl flow/top/keepout.py)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
 	$(TOP_ENV) $(LAYOUT) -log $(TOP)/finish.log flow/top/finish.tcl
 	$(PYTHON) flow/top/keepout.py --def $(TOP)/final.def --lef $(ENGINE_BE)/doa_engine.lef | tee $(TOP)/keepout.log
 
 $(TOP)/gds.stamp: FORCE $(TOP)/final.odb
-	$(call stamp,$(TOP)/final.def $(ENGINE_BE)/final.gds flow/top/gds.py)
+	$(call stamp,$(TOP)/final.def $(ENGINE_BE)/doa_engine.lef $(ENGINE_BE)/final.gds flow/top/gds.py)
 
 $(TOP)/final.gds: $(TOP)/gds.stamp
 	klayout -zz -r flow/top/gds.py -rd def_file=$(TOP)/final.def -rd engine_lef=$(ENGINE_BE)/doa_engine.lef \
@@ -525,7 +528,7 @@ signoff-top: final-top
 OWN_CHECKS = flat-timing floorplan-rules-engine floorplan-rules-broken slvt-synth slvt-routed channels-top scan-segments-top \
              scan-segments-top-broken \
              power-sources-check standby-sim reset-sim scan-sim-engine scan-sim-engine-broken scan-sim-top \
-             scan-sim-top-broken ir-maps ir-maps-broken
+             scan-sim-top-broken ir-maps ir-maps-broken stamps-broken
 
 # The four-state simulations take the routed top netlist here. With
 # EARLIER_RUN set to an earlier run's project root, the engine's whole
@@ -618,6 +621,33 @@ CHECK_STAMPS = $(MAKE) --no-print-directory -n $(TOP)/final.gds > $(HANDOFF_CHEC
 handoff-stamps:
 	@mkdir -p $(HANDOFF_CHECKS)
 	$(CHECK_STAMPS)
+
+# Check that a flag held by the database alone restamps the next stage
+# A copy of the engine's placed database is written twice by the same script,
+# the second time with one cell marked dont_touch, which its DEF does not
+# hold. The clock tree stage's stamp, as the rule above writes it, must differ.
+STAMPS_BROKEN := $(BUILD)/stamps_broken
+STAMP_CTS = $(MAKE) --no-print-directory -o $(STAMPS_BROKEN)/engine/placed.odb BUILD=$(STAMPS_BROKEN) \
+  $(STAMPS_BROKEN)/engine_be/cts.stamp
+
+stamps-broken: $(ENGINE)/placed.odb
+	rm -rf $(STAMPS_BROKEN)
+	mkdir -p $(STAMPS_BROKEN)/engine
+	cp $(ENGINE)/placed.odb $(STAMPS_BROKEN)/engine/
+	DATABASE=$(STAMPS_BROKEN)/engine/placed.odb CHANGE=none $(LAYOUT) tests/stamps/database_flag.tcl
+	cp $(STAMPS_BROKEN)/engine/placed.def $(STAMPS_BROKEN)/placed.before.def
+	$(STAMP_CTS)
+	cp $(STAMPS_BROKEN)/engine_be/cts.stamp $(STAMPS_BROKEN)/cts.before.stamp
+	DATABASE=$(STAMPS_BROKEN)/engine/placed.odb CHANGE=dont_touch $(LAYOUT) tests/stamps/database_flag.tcl
+	cmp -s $(STAMPS_BROKEN)/placed.before.def $(STAMPS_BROKEN)/engine/placed.def \
+	  && echo "stamps-broken: the DEF is unchanged" || echo "stamps-broken: the DEF changed too"
+	$(STAMP_CTS)
+	@if cmp -s $(STAMPS_BROKEN)/cts.before.stamp $(STAMPS_BROKEN)/engine_be/cts.stamp; then \
+	  echo "stamps-broken: FAIL, the clock tree stamp is unchanged after a dont_touch change in placed.odb"; exit 1; fi
+	@diff $(STAMPS_BROKEN)/cts.before.stamp $(STAMPS_BROKEN)/engine_be/cts.stamp | grep '^[<>]' || true
+	@echo "stamps-broken: PASS, the clock tree stamp follows the flag"
+
+.PHONY: stamps-broken
 
 # Check that the layout and sign-off have run
 handoff-inputs: handoff-stamps
@@ -854,8 +884,9 @@ handoff: handoff-run-name handoff-stamps handoff-views handoff-upf handoff-timin
 # its physical netlist without one filler, the top's slow layout model with a
 # setup 300 ps later on one input, its slow budget views of both modes with a
 # setup 50 ps later on one input, its UPF naming a clamp pin that synthesis
-# removed and naming another engine's clamp enable, and a copy of the build
-# folder whose stamps differ from the checkout.
+# removed, naming another engine's clamp enable and naming the enable register
+# ahead of the clamp enable, and a copy of the build folder whose stamps
+# differ from the checkout.
 HANDOFF_BROKEN := $(HANDOFF)/broken
 BROKEN_ENGINE := $(HANDOFF_BROKEN)/doa_engine
 STAMP_BUILD := $(HANDOFF_BROKEN)/build
@@ -932,18 +963,26 @@ handoff-broken: handoff-views $(foreach mode,$(BUDGET_MODES),$(HANDOFF_CHECKS)/b
 	grep -q '^setup/func/SS .* FAIL$$' $(HANDOFF_BROKEN)/budget.compare.log
 	@echo "handoff-broken: power intent naming a pin that the netlist does not hold"
 	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_TOP)/doa_top.upf $(HANDOFF_BROKEN)/missing.upf \
-	  --replace 'u_power.clamp_enable\[3\]$$_SDFF_PP0_/QN' u_clamp3/open
+	  --replace _02941_ u_clamp3/open
 	! DESIGN=doa_top NETLIST=$(HANDOFF_TOP)/doa_top.v UPF=$(HANDOFF_BROKEN)/missing.upf ENGINE_LEF=$(HANDOFF_ENGINE)/doa_engine.lef \
 	  $(OPENROAD) power/check_upf.tcl > $(HANDOFF_BROKEN)/missing.upf.log 2>&1
 	grep 'FAIL' $(HANDOFF_BROKEN)/missing.upf.log
 	grep -q 'FAIL, set_isolation iso_engine3: no net or pin u_clamp3/open in doa_top.v' $(HANDOFF_BROKEN)/missing.upf.log
 	@echo "handoff-broken: power intent naming another engine's clamp enable"
 	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_TOP)/doa_top.upf $(HANDOFF_BROKEN)/swapped.upf \
-	  --replace 'u_power.clamp_enable\[1\]' 'u_power.clamp_enable\[2\]'
+	  --replace _03235_ _03088_
 	! DESIGN=doa_top NETLIST=$(HANDOFF_TOP)/doa_top.v UPF=$(HANDOFF_BROKEN)/swapped.upf ENGINE_LEF=$(HANDOFF_ENGINE)/doa_engine.lef \
 	  $(OPENROAD) power/check_upf.tcl > $(HANDOFF_BROKEN)/swapped.upf.log 2>&1
 	grep 'FAIL' $(HANDOFF_BROKEN)/swapped.upf.log
 	grep -q 'FAIL, set_isolation iso_engine1: .* outputs of u_engine1 drive no gate' $(HANDOFF_BROKEN)/swapped.upf.log
+	@echo "handoff-broken: power intent naming the clamp enable register in place of the clamp enable"
+	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_TOP)/doa_top.upf $(HANDOFF_BROKEN)/register.upf \
+	  --replace '_03377_ -isolation_sense low' '{u_power.clamp_enable\[0\]$$_SDFF_PP0_/QN} -isolation_sense high'
+	! DESIGN=doa_top NETLIST=$(HANDOFF_TOP)/doa_top.v UPF=$(HANDOFF_BROKEN)/register.upf ENGINE_LEF=$(HANDOFF_ENGINE)/doa_engine.lef \
+	  $(OPENROAD) power/check_upf.tcl > $(HANDOFF_BROKEN)/register.upf.log 2>&1
+	grep 'FAIL' $(HANDOFF_BROKEN)/register.upf.log
+	grep -qF 'FAIL, set_isolation iso_engine0: u_power.clamp_enable\[0\]$$_SDFF_PP0_/QN is on no clamp gate of u_engine0, whose clamp gates take _03377_' \
+	  $(HANDOFF_BROKEN)/register.upf.log
 	@echo "handoff-broken: stamps of a copied build folder"
 	mkdir -p $(STAMP_BUILD)
 	for stage in synth engine engine_be top signoff; do cp -rs $(abspath $(BUILD))/$$stage $(STAMP_BUILD)/; done
@@ -956,11 +995,11 @@ handoff-broken: handoff-views $(foreach mode,$(BUDGET_MODES),$(HANDOFF_CHECKS)/b
 	test -z "$$(find $(STAMP_BUILD)/handoff -name manifest.tsv)"
 	@echo "handoff-broken: stamps of a build folder with a stage's output changed after the next stage read it"
 	sed 's|  $(BUILD)/|  $(STAMP_BUILD)/|' $(BUILD)/engine_be/route.stamp > $(STAMP_BUILD)/engine_be/route.stamp
-	rm $(STAMP_BUILD)/engine/floorplan.def
-	{ cat $(BUILD)/engine/floorplan.def; echo '# changed'; } > $(STAMP_BUILD)/engine/floorplan.def
+	rm $(STAMP_BUILD)/engine/floorplan.odb
+	{ cat $(BUILD)/engine/floorplan.odb; echo changed; } > $(STAMP_BUILD)/engine/floorplan.odb
 	! $(MAKE) --no-print-directory handoff BUILD=$(STAMP_BUILD) HANDOFF_RUN=broken > $(HANDOFF_BROKEN)/chain.log 2>&1
 	grep '^FAIL\|^stamps: FAIL' $(HANDOFF_BROKEN)/chain.log
-	grep -q '^FAIL $(STAMP_BUILD)/engine/global.stamp: $(STAMP_BUILD)/engine/floorplan.def: the built file differs' $(HANDOFF_BROKEN)/chain.log
+	grep -q '^FAIL $(STAMP_BUILD)/engine/global.stamp: $(STAMP_BUILD)/engine/floorplan.odb: the built file differs' $(HANDOFF_BROKEN)/chain.log
 	test -z "$$(find $(STAMP_BUILD)/handoff -name manifest.tsv)"
 	@echo "handoff-broken: every read-back failed on its damaged copy, as it must"
 

@@ -172,28 +172,46 @@ existing gates, so no cell is to be inserted for it. ``doa_engine.upf``
 gives the engine's single domain. ``scan_en`` also opens the clamps, so scan
 must be applied with VDD_AE on.
 
-Both files name objects of the hand-off netlists. Synthesis merges each clamp
-into the select logic of the result merge, so no clamp instance or net keeps
-its name. Each strategy therefore names the QN pin of the sequencer's clamp
-enable register, which synthesis keeps by name and which is high while the
-engine's outputs are forced to 0:
+Both files name objects of the hand-off netlists. A clamp opens on its
+enable register or on ``scan_en``. Synthesis flattens the clamps, builds that
+OR as a NAND2 of the register's QN pin and the inverted ``scan_en``, and
+merges the clamps on the result outputs into the select logic of the result
+merge, so no clamp instance or net keeps its RTL name. Each strategy
+therefore names the output net of that NAND2 as synthesis names it. The net
+is low while the engine's outputs are forced to 0. Synthesis made three
+copies of engine 7's NAND2, so its first three scan outputs have strategies
+of their own:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 50 16
+   :widths: 22 40 20 18
 
    * - strategy
      - elements
      - isolation signal
      - sense
-   * - ``iso_engineN``
-     - ``u_engineN``
-     - ``u_power.clamp_enable\[N\]$_SDFF_PP0_/QN``
-     - high
+   * - ``iso_engine0`` to ``iso_engine6``
+     - ``u_engine0`` to ``u_engine6``
+     - ``_03377_``, ``_03235_``, ``_03088_``, ``_02941_``, ``_03224_``,
+       ``_03077_``, ``_02802_``
+     - low
+   * - ``iso_engine7``
+     - ``u_engine7``, but for the pins below
+     - ``_02787_``
+     - low
+   * - ``iso_engine7_scan0``
+     - ``u_engine7/scan_out[0]``
+     - ``_02785_``
+     - low
+   * - ``iso_engine7_scan1``
+     - ``u_engine7/scan_out[1]``, ``u_engine7/scan_out[2]``
+     - ``_02786_``
+     - low
 
-The strategies leave out ``scan_en``, which opens the clamps as well. For a
-power-aware simulation of the RTL, name the register ``u_power/clamp_enable``
-(bit N, sense low) in place of the QN pin.
+These names hold for the present synthesis of the top, which both products
+share. A new synthesis can rename them, and the hand-off check then fails
+until the UPF follows. For a power-aware simulation of the RTL, name
+``u_clampN/open`` (sense low) in place of the net.
 
 The hand-off reads each level's UPF against that level's netlist
 (``LEVEL.v``) and against its netlist with supplies (``LEVEL.physical.v``),
@@ -210,7 +228,7 @@ and fails on any name that it cannot find:
      - ``u_engine0``
      - as an instance in both netlists
    * - isolation signal
-     - ``u_power.clamp_enable\[0\]$_SDFF_PP0_/QN``
+     - ``_03377_``
      - as a net or an output pin in both netlists
    * - port attribute
      - ``result_data``
@@ -235,7 +253,9 @@ match the LEF's bump pins and the UPF. The check also follows each isolation
 signal forward through buffers and inverters and through at most four gates
 of more inputs, and requires every output of the strategy's engine that
 drives anything to reach a gate in that cone. A strategy that names another
-engine's enable fails there. In run 021 each engine had 69 such outputs, all
+engine's enable fails there. The signal must also sit, past repair's
+buffers, on an input of the gates that the engine's outputs drive, so a
+strategy that names the enable register ahead of the NAND2 fails as well. In run 021 each engine had 69 such outputs, all
 reached, and 3 outputs that nothing reads (``result_data[29]`` to
 ``result_data[31]``).
 

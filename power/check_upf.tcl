@@ -192,9 +192,14 @@ proc set_isolation {name args} {
     return
   }
   foreach element [option $args -elements] {
-    find_instance "set_isolation $name" $element
-    if {$element ni [dict get $::domains $domain]} {
-      problem "set_isolation $name: $element is not an element of $domain"
+    set pin ""
+    if {![regexp {^([^/]+)/(.+)$} $element -> instance pin]} { set instance $element }
+    set inst [find_instance "set_isolation $name" $instance]
+    if {$instance ni [dict get $::domains $domain]} {
+      problem "set_isolation $name: $instance is not an element of $domain"
+    }
+    if {$pin ne "" && $inst ne "NULL" && [$inst findITerm $pin] eq "NULL"} {
+      problem "set_isolation $name: no pin $element in $::netlist_name"
     }
   }
   foreach key {-isolation_supply -source -sink} {
@@ -257,6 +262,9 @@ foreach domain [$block getPowerDomains] {
 # four gates of more inputs. Every loaded output of the strategy's elements
 # must reach, past its own buffers, a gate in that cone, so a strategy that
 # names another engine's enable fails here.
+# The signal must also be the clamp enable itself: the net that, past the
+# buffers of repair, sits on an input of the gates on the engine's outputs.
+# A net ahead of it, such as the enable register alone, fails here.
 proc sequential {master} {
   return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]}]
 }
@@ -296,6 +304,33 @@ proc forward_cone {net gates} {
   return $cone
 }
 
+# Find the net that drives a pin, back through buffers
+proc buffered_root {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver $iterm }
+    }
+    if {$driver eq ""} { break }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[sequential $master] || [input_count $master] != 1 || [string match INV* [$master getName]]} { break }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { return [[$iterm getInst] getName] }
+  }
+  return ""
+}
+
 # Find the first gates that an output drives, past buffers and inverters
 proc first_gates {iterm} {
   set gates {}
@@ -319,6 +354,14 @@ proc first_gates {iterm} {
   return [dict keys $gates]
 }
 
+# A strategy on an engine pin takes that pin from its engine's strategy
+set claimed {}
+foreach strategy $strategies {
+  foreach element [lindex $strategy 1] {
+    if {[string match */* $element]} { dict set claimed $element 1 }
+  }
+}
+
 foreach strategy $strategies {
   lassign $strategy name elements signal
   if {![dict exists $found "isolation signal"] || $signal ni [dict get $found "isolation signal"]} { continue }
@@ -335,11 +378,17 @@ foreach strategy $strategies {
   set outputs 0
   set unloaded {}
   set open 0
+  set enabled {}
+  set nearest {}
   foreach element $elements {
-    set inst [$block findInst $element]
+    set pin ""
+    if {![regexp {^([^/]+)/(.+)$} $element -> instance pin]} { set instance $element }
+    set inst [$block findInst $instance]
     if {$inst eq "NULL"} { continue }
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} { continue }
+    set iterms [expr {$pin eq "" ? [$inst getITerms] : [list [$inst findITerm $pin]]}]
+    foreach iterm $iterms {
+      if {$iterm eq "NULL" || [[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} { continue }
+      if {$pin eq "" && [dict exists $claimed $instance/[[$iterm getMTerm] getName]]} { continue }
       set gates [first_gates $iterm]
       if {![llength $gates]} {
         lappend unloaded [[$iterm getMTerm] getName]
@@ -352,7 +401,23 @@ foreach strategy $strategies {
       }
       if {!$clamped} {
         incr open
-        if {$open <= 3} { puts "  $name: $element/[[$iterm getMTerm] getName] drives no gate that $signal reaches" }
+        if {$open <= 3} { puts "  $name: $instance/[[$iterm getMTerm] getName] drives no gate that $signal reaches" }
+      }
+
+      # Record the gates that take the signal on an input, and the nearest
+      # nets of its cone that the gates take otherwise
+      foreach gate $gates {
+        if {[string match "port *" $gate]} { continue }
+        foreach input [[$block findInst $gate] getITerms] {
+          if {[[$input getMTerm] getIoType] ne "INPUT" || [$input getNet] eq "NULL"} { continue }
+          set root [buffered_root [$input getNet]]
+          if {$root eq "NULL"} { continue }
+          if {[$root getName] eq [$net getName]} {
+            dict set enabled $gate 1
+          } elseif {[dict exists $cone [set source [driver_of $root]]]} {
+            dict set nearest [$root getName] "$source [dict get $cone $source]"
+          }
+        }
       }
     }
   }
@@ -362,6 +427,18 @@ foreach strategy $strategies {
     puts "  $name: all $outputs loaded outputs of $elements are gated by logic that $signal reaches,\
           [llength $unloaded] unloaded ([join [lsort $unloaded]])"
   }
+  if {![dict size $enabled]} {
+    set first [lsort -integer -index 1 [lmap {root source} $nearest {list $root [lindex $source 1]}]]
+    set depth [lindex $first 0 1]
+    set takes [lmap item $first {if {[lindex $item 1] == $depth} {lindex $item 0} else continue}]
+    problem "set_isolation $name: $signal is on no clamp gate of $elements, whose clamp gates take\
+             [expr {[llength $takes] ? [join $takes { and }] : {no net that it drives}}]"
+  } else {
+    puts "  $name: [$net getName] is on an input of [dict size $enabled] clamp gates of $elements"
+  }
+}
+if {![llength $strategies]} {
+  puts "  no isolation strategy"
 }
 
 # Hold the top to one switched domain of eight clamped engines
@@ -375,7 +452,11 @@ if {$design eq "doa_top"} {
   } elseif {[lsort [dict get $domains PD_ENGINE]] ne [lsort $engines]} {
     problem "PD_ENGINE holds [dict get $domains PD_ENGINE], the netlist's engines are $engines"
   }
-  set clamped [lsort [lmap strategy $strategies {lindex $strategy 1}]]
+  set clamped {}
+  foreach strategy $strategies {
+    foreach element [lindex $strategy 1] { lappend clamped [lindex [split $element /] 0] }
+  }
+  set clamped [lsort -unique $clamped]
   if {$clamped ne [lsort $engines]} {
     problem "the isolation strategies cover $clamped, not every engine"
   }

@@ -47,33 +47,46 @@ add_power_state PD_TOP \
 # ASAP7 has no isolation cell and no always-on buffer, so the clamps are the
 # design's own AND gates in the top, beside each engine's pins. Each strategy
 # below describes those gates, and no cell is to be inserted for them.
-# Synthesis flattens the clamps into unnamed gates, so each strategy names the
-# QN pin of the sequencer's clamp enable register, which is kept by name and
-# is high while the engine's outputs are forced to 0. scan_en also opens the
-# clamps, which the strategies leave out because scan runs with VDD_AE on.
+# A clamp opens on its enable register or on scan_en. Synthesis flattens the
+# clamps and builds that OR as a NAND2 of the register's QN and the inverted
+# scan_en. Its output net is low while the engine's outputs are forced to 0,
+# and drives the clamp gates through repair's buffers, and the result merge's
+# select gates. The net keeps no RTL name, so each strategy names it as
+# synthesis does (gates _06439_, _06297_, _06150_, _06003_, _06286_, _06139_,
+# _05864_ and _05844_ for engines 0 to 7), and the hand-off check fails once a
+# new synthesis renames it.
 set_isolation iso_engine0 -domain PD_ENGINE -elements u_engine0 \
-  -applies_to outputs -clamp_value 0 -isolation_signal {u_power.clamp_enable\[0\]$_SDFF_PP0_/QN} -isolation_sense high \
+  -applies_to outputs -clamp_value 0 -isolation_signal _03377_ -isolation_sense low \
   -isolation_supply SS_TOP -location parent
 set_isolation iso_engine1 -domain PD_ENGINE -elements u_engine1 \
-  -applies_to outputs -clamp_value 0 -isolation_signal {u_power.clamp_enable\[1\]$_SDFF_PP0_/QN} -isolation_sense high \
+  -applies_to outputs -clamp_value 0 -isolation_signal _03235_ -isolation_sense low \
   -isolation_supply SS_TOP -location parent
 set_isolation iso_engine2 -domain PD_ENGINE -elements u_engine2 \
-  -applies_to outputs -clamp_value 0 -isolation_signal {u_power.clamp_enable\[2\]$_SDFF_PP0_/QN} -isolation_sense high \
+  -applies_to outputs -clamp_value 0 -isolation_signal _03088_ -isolation_sense low \
   -isolation_supply SS_TOP -location parent
 set_isolation iso_engine3 -domain PD_ENGINE -elements u_engine3 \
-  -applies_to outputs -clamp_value 0 -isolation_signal {u_power.clamp_enable\[3\]$_SDFF_PP0_/QN} -isolation_sense high \
+  -applies_to outputs -clamp_value 0 -isolation_signal _02941_ -isolation_sense low \
   -isolation_supply SS_TOP -location parent
 set_isolation iso_engine4 -domain PD_ENGINE -elements u_engine4 \
-  -applies_to outputs -clamp_value 0 -isolation_signal {u_power.clamp_enable\[4\]$_SDFF_PP0_/QN} -isolation_sense high \
+  -applies_to outputs -clamp_value 0 -isolation_signal _03224_ -isolation_sense low \
   -isolation_supply SS_TOP -location parent
 set_isolation iso_engine5 -domain PD_ENGINE -elements u_engine5 \
-  -applies_to outputs -clamp_value 0 -isolation_signal {u_power.clamp_enable\[5\]$_SDFF_PP0_/QN} -isolation_sense high \
+  -applies_to outputs -clamp_value 0 -isolation_signal _03077_ -isolation_sense low \
   -isolation_supply SS_TOP -location parent
 set_isolation iso_engine6 -domain PD_ENGINE -elements u_engine6 \
-  -applies_to outputs -clamp_value 0 -isolation_signal {u_power.clamp_enable\[6\]$_SDFF_PP0_/QN} -isolation_sense high \
+  -applies_to outputs -clamp_value 0 -isolation_signal _02802_ -isolation_sense low \
   -isolation_supply SS_TOP -location parent
 set_isolation iso_engine7 -domain PD_ENGINE -elements u_engine7 \
-  -applies_to outputs -clamp_value 0 -isolation_signal {u_power.clamp_enable\[7\]$_SDFF_PP0_/QN} -isolation_sense high \
+  -applies_to outputs -clamp_value 0 -isolation_signal _02787_ -isolation_sense low \
+  -isolation_supply SS_TOP -location parent
+
+# Synthesis made two more copies of engine 7's OR, which drive the clamps of
+# its first three scan outputs, so those pins have strategies of their own.
+set_isolation iso_engine7_scan0 -domain PD_ENGINE -elements {u_engine7/scan_out[0]} \
+  -applies_to outputs -clamp_value 0 -isolation_signal _02785_ -isolation_sense low \
+  -isolation_supply SS_TOP -location parent
+set_isolation iso_engine7_scan1 -domain PD_ENGINE -elements {u_engine7/scan_out[1] u_engine7/scan_out[2]} \
+  -applies_to outputs -clamp_value 0 -isolation_signal _02786_ -isolation_sense low \
   -isolation_supply SS_TOP -location parent
 
 # Engine inputs
