@@ -64,6 +64,10 @@ Ports
      - out
      - scan chain outputs, tied low in the RTL and driven by the chains after scan stitching
 
+Release 1.2 changes neither these ports nor the engine's LEF pins. Its new
+register reaches the engine in header bits that were zero before (see `Load
+beats`_).
+
 Load beats
 ----------
 
@@ -87,12 +91,27 @@ The header of a forwarded snapshot carries the committed configuration:
    * - ``max_targets``
      - 7:4
      - committed value, as written
+   * - ``dynamic_range``
+     - 11:8
+     - committed value (release 1.2), zero in releases 1.0 and 1.1 and in the
+       derivative ``compact``
    * - tag
      - 63:32
      - cell tag
    * - ``threshold``
      - 95:64
      - committed value
+
+The engine loads the header's ``threshold``, ``max_targets``,
+``dynamic_range`` and tag into the shadow set of the ping-pong half that the
+snapshot fills, and the cell that runs from a half uses that half's set. The
+engines of releases 1.0 and 1.1 and of the derivative do not read bits 11
+to 8.
+
+The loop controller applies the dynamic-range stop in its decide cycle,
+beside the threshold compare. The bound that it tests is registered from the
+cell's first target, so the accept term gains one gate and the loop gains no
+cycle (see the specification, Loop controller).
 
 The header of a forwarded table packet carries kind 3 in bits 3 to 0 and the
 committed ``psf_scale`` in bits 31 to 16. Other header bits are zero.

@@ -539,15 +539,54 @@ separate files because a Liberty cell holds one set of arcs for each pair of
 pins. In the functional views the scan ports carry their functional budgets
 with ``scan_en`` low.
 
+Release 1.2
+-----------
+
+Release 1.2 adds one register to the design of the specification, with
+which you can end a cell's extraction at a set distance below its first
+target. The interface document gives the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 10 12 44
+
+   * - address
+     - name
+     - bits
+     - default
+     - where it reaches the engines
+   * - 0x03
+     - ``dynamic_range``
+     - 3:0
+     - 0
+     - bits 11 to 8 of the forwarded snapshot header
+
+At the default every result equals release 1.1's bit for bit, so software
+that never writes 0x03 sees no change. The register is staged, committed and
+cleared like the others, and the chip reset restores 0. Releases 1.0 and 1.1
+do not have it. They ignore a write to 0x03 as they ignore a write to any
+unknown address, and their header bits 11 to 8 are zero.
+
+The ports, budgets, power sequence and clamps do not change, and neither do
+the engine's ports and LEF pins. Release 1.2 is built as an ECO on the
+layout of release 1.1 and signed off as ``doa_engine-eco1`` and
+``doa_top-eco1``. The views of the ECO revision replace release 1.1's.
+Do not mix views of the two releases, since the netlists, parasitics and GDS
+differ even where the pins are the same.
+
+The ECO adds scan flops to both levels and spreads them over the chains, so
+the chain lengths and polarities of release 1.2 are those that the chain
+tracer gives for the ECO revision. The chain table under `Scan`_, the clock
+arrivals and the IR figures in these notes are release 1.1's.
 
 Derivative compact
 ------------------
 
 The derivative ``compact`` has the same ports, budgets, power sequence,
-clamps, scan chains and timing views as the design of the specification.
-Only its outline, bumps and the figures that follow them differ. Its engine
-core is 2,500 sites wide in place of 3,008, and the engine's pins stay on
-the spine edge in the same order.
+clamps, scan chains and timing views as release 1.1 of the design of the
+specification. Only its outline, bumps and the figures that follow them
+differ. Its engine core is 2,500 sites wide in place of 3,008, and the
+engine's pins stay on the spine edge in the same order.
 
 .. list-table::
    :header-rows: 1
@@ -588,6 +627,10 @@ Take the derivative's bump map, LEF and IR maps from its own hand-off
 folder (``build/compact/handoff/doa_top``), since its bumps sit elsewhere on
 a narrower die. At 1.25 times the load its VDD_AE drops 1.25 x (1.30% + 0.30%) = 2.0%
 against the 3% target.
+
+The derivative keeps release 1.1's function and is not part of release 1.2.
+It does not have ``dynamic_range``, and it ignores a write to 0x03 as it
+ignores any unknown address.
 
 Estimates
 ---------

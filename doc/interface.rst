@@ -156,6 +156,12 @@ address that is not in the table below is ignored.
      - 15:0
      - 0x00AB
      - calibration coefficient of the response fill, signed Q1.15 (171 is 1/192)
+   * - 0x03
+     - ``dynamic_range``
+     - 3:0
+     - 0
+     - stop relative to the cell's first target (see `Target extraction`_),
+       release 1.2 only
    * - 0xFF
      - clear
      - none
@@ -166,11 +172,20 @@ Value bits above a register's width are ignored. The committed set is what
 the engines use. Register writes never wait for the engines, and the
 configuration logic is always on, so they also land in standby.
 
-The distributor copies ``threshold`` and ``max_targets`` from the committed
-set into every snapshot that it forwards. A cell therefore runs with the set
-that was committed before its header in stream order, whichever engine takes
-it and whenever it starts. The engine holds one shadow copy of the set for
-each ping-pong half, loaded with that half's snapshot.
+``dynamic_range`` was added in release 1.2 and is staged and committed like
+the other registers, in standby too. The clear (address 0xFF or a packet of
+kind 4) and the chip reset restore it to 0. Releases 1.0 and 1.1 and the
+derivative ``compact`` do not have it. There a write to 0x03 is ignored, as
+a write to any address not in the table is. The staging set keeps its
+values, and the packet's ``tlast`` still commits the set.
+
+The distributor copies ``threshold``, ``max_targets`` and ``dynamic_range``
+from the committed set into every snapshot that it forwards.
+``dynamic_range`` travels in bits 11 to 8 of the forwarded header, which are
+zero in releases 1.0 and 1.1 and in the derivative. A cell therefore runs with the set that was
+committed before its header in stream order, whichever engine takes it and
+whenever it starts. The engine holds one shadow copy of the set for each
+ping-pong half, loaded with that half's snapshot.
 
 Clear to defaults
 ~~~~~~~~~~~~~~~~~
@@ -338,7 +353,11 @@ The engine repeats these steps, starting from the matched-filter spectrum:
 
 1. Find the peak ``(m*, e*)`` with magnitude ``M*`` and complex value ``a``.
 2. If ``M* < threshold * 2**16`` the cell ends. If no target has been found,
-   the cell is empty.
+   the cell is empty. In release 1.2, once the cell holds a target and
+   ``dynamic_range`` D is not 0, the cell also ends when
+   ``e(M*) + 2*D < e(M1)``. Here ``M1`` is the magnitude of the cell's first
+   target and ``e(M)`` is the exponent field of the level of ``M`` (bits 14
+   to 9), so ``e(0) = 0``.
 3. Record a target at ``(m*, e*)`` with level taken from ``M*``.
 4. If the cell now holds ``max_targets`` targets, it ends.
 5. Subtract. For every bin,
@@ -348,6 +367,14 @@ The engine repeats these steps, starting from the matched-filter spectrum:
 
 The zero at the peak bin removes the residue that a ``T(0, 0)`` slightly
 different from one would leave there.
+
+The inequality of step 2 is the dynamic-range stop. Because the exponent is
+a floor, for ``M* >= 1`` it never ends a cell where ``M1 / M*`` is at most
+``4**D`` and always does where ``M1 / M*`` exceeds ``2 * 4**D``, which is
+6.02D to 6.02D + 3.01 dB. It never fires where ``e(M1) <= 2*D``, even at
+``M* = 0``. A cell that it ends leaves exactly as one ended by the threshold
+(its targets, with ``tlast`` on the last of them). With D = 0 every result
+equals release 1.1's bit for bit.
 
 Power sequencing
 ----------------
@@ -436,6 +463,10 @@ Order where requests meet
      - outcome
    * - register write and a snapshot in the stream
      - the snapshot uses the set committed before its header
+   * - write to ``dynamic_range`` between two snapshot headers
+     - it takes effect from the next header that the distributor forwards
+       after the commit, since each header carries the value committed when
+       it is forwarded and the engine uses the value of the cell's own header
    * - two register writes to one address in one packet
      - the later beat wins
    * - table write while cells are held

@@ -64,6 +64,11 @@ Ingress (``doa_ingress``)
 Configuration (``doa_config``)
    Holds the staging and committed register sets. Register writes land in
    the staging set and the last beat of a register packet commits it.
+   Release 1.2 adds ``dynamic_range`` to both sets, and the distributor
+   stamps its committed value into header bits 11 to 8. Releases 1.0 and 1.1
+   and the derivative ``compact`` do not have the register. Their
+   configuration leaves the staging set unchanged on a write to 0x03, as on
+   any unknown address.
 
 Distributor (``doa_dispatch``)
    Chooses an engine for each snapshot, stamps the committed set into the
@@ -122,6 +127,27 @@ Loop controller
    peak with its shadow ``threshold``. It writes the targets into an
    eight-entry target buffer as they are found and releases the cell as one
    burst when it ends.
+
+   In release 1.2 it also applies the dynamic-range stop of the interface
+   document, with the cell's ``dynamic_range`` D held beside its threshold.
+   Evaluating ``e(M*)`` in the decide cycle would put a 64-bit leading-one
+   encoder, an adder and a compare behind the held peak, on a one-cycle path
+   with no spare cycle. The bound is therefore taken off the loop. When the
+   target buffer stages the cell's first target, the exponent of the level
+   that it already forms for the result beat is held, and in the next cycle
+   ``k = e(M1) - 2*D`` gives a registered 64-bit mask of the bits at and
+   above k and a flag that is set when D is not 0 and ``k >= 1``. Since ``e`` is the
+   position of the most significant one and ``e(0) = 0``, the rule fires
+   exactly when ``k >= 1`` and ``M* < 2**k``, that is when the flag is set
+   and ``M*`` AND the mask is zero. The first
+   subtraction pass lies between the first target and the next decide, so the
+   bound is ready at least 128 cycles early.
+
+   The decide cycle tests the registered bound in parallel with the
+   threshold compare, so the accept term gains one gate. A cell that the rule
+   ends is closed as one that the threshold ends. Each flop of the held peak
+   gains one load, so the running-maximum path must be timed again at the
+   ECO's placement (see `Release 1.2 ECO`_).
 
 Response fill
    After every channel-table packet the engine runs an all-ones snapshot,
@@ -198,6 +224,11 @@ more pipelining cannot shorten it.
 
 The magnitude is the exact ``I*I + Q*Q`` of the interface document. It takes
 two stages, and the threshold is compared in the same units.
+
+The dynamic-range stop of release 1.2 adds no cycle to the gap, and its test
+sits in the decide cycle that the threshold compare already uses. The budget
+and ``FIGURE cell_cycles`` are therefore unchanged at D = 0. At D > 0 they
+can only fall, because the rule only ends a cell sooner.
 
 Size
 ----
@@ -793,7 +824,74 @@ The RTL under ``rtl/`` is frozen as it stands since commit 83a8252. The
 runs of both levels to GDS and sign-off called for no change to it. From now
 on an RTL change needs a reason from a report, a design review finding or a
 failing test, named in its commit message and recorded in ``runs/``.
+Release 1.2 leaves ``rtl/`` as it is and carries its change as a patch (see
+`Release 1.2 ECO`_).
 
 The outlines that 54% engine utilization gives are under `Die`_: a die of
 18,984 um² for ``doa_engine`` and 198,930 um² for ``doa_top``, as
 ``die_area_um2`` for the limits.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the dynamic-range stop to the design of the specification
+as an ECO on the frozen layout of release 1.1. The derivative ``compact`` is
+not changed and keeps release 1.1's function.
+
+The frozen design is release 1.1's default build. Its RTL, testbench,
+constraints and flow scripts stay as they are, so ``make`` rebuilds its
+routed databases exactly, and those databases are the ECO's start. Every
+change to the RTL, the reference model or the testbench is a patch in
+``eco/``, which ``make`` applies to a copy under ``build/eco1/``. The
+patched RTL is synthesized separately, as the reference for equivalence
+checking (``files.synth`` of the ECO configurations) and as the source of
+the new logic. The RTL adds 8 flops to the top (the staging and committed
+``dynamic_range``) and 84 to each engine (two 4-bit shadows, the cell's held
+copy, the held exponent, a pending flag, the armed flag and the 64-bit
+bound).
+
+The ECO is a scripted stage on each routed database, the engine first and
+then the top with the ECO engine's views. It is separate from the routing
+ECO step of the frozen flow, which only mends router markers. The stage adds
+the new cells, places them on free sites near the logic that they read, and
+leaves the start's cells where they are. The released layout has no spare
+cells, so this is an all-layer ECO, with new cells in the base layers as
+well as new metal. Routing stays within each level's layers, M1 to M6 in
+the engine and up to M7 in the top, with no signal over the engines. Only
+nets whose pins changed are rerouted, repair touches only new and resized
+cells, and fill, GDS and the views follow. The engine's LEF pins and the
+top's ports do not change.
+
+New flops are scan flops, so full scan holds. They are spread over the
+chains of their level, so that the chains stay as balanced as the floorplan
+and scan rules require, and the chain lengths that the scan checks read are
+those of the ECO revision. The new flops hang on existing leaf clock nets,
+behind the same clock gate as their neighbours where the enable allows.
+
+Each level has its own sign-off configuration for the ECO revision,
+``doa_engine-eco1`` and ``doa_top-eco1``, with the same locked limits. Its
+``[frozen]`` table names the release 1.1 database as the start and keeps
+ports, pins, pin order, outline and placement, and each exception to the
+keep list is listed with its reason. Its goals are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - goal
+     - limit
+   * - cells added and nets rerouted (``cells_added``, ``nets_rerouted``)
+     - as set in the level's configuration
+   * - start cells moved (``cells_moved``)
+     - none, since placement is kept
+   * - setup at SS and hold at FF of each level
+     - within 5 ps of the frozen level
+   * - flat setup and hold across the hierarchy (own script)
+     - within 5 ps of the frozen design
+
+``make signoff`` builds the frozen design, applies the ECO and signs off
+both the frozen design and the ECO revision at both levels, with the
+project's own checks, in one run from a clean checkout. The ``[frozen]``
+start and the 5 ps baselines are the frozen levels of that same run. The
+derivative, whose inputs the ECO does not touch, keeps its sign-off of run
+024 as long as ``make recheck`` finds all the inputs that it read unchanged.
