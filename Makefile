@@ -1004,3 +1004,5 @@ handoff-broken: handoff-views $(foreach mode,$(BUDGET_MODES),$(HANDOFF_CHECKS)/b
 	@echo "handoff-broken: every read-back failed on its damaged copy, as it must"
 
 .PHONY: handoff-broken
+
+include eco/eco.mk

@@ -1,0 +1,94 @@
+# Model, cases and testbench of ECO revision 1
+# The released runs read tests/cases and must give release 1.1's results on
+# the patched RTL. The dynamic-range runs take the procedures of the released
+# runs of the same names on the folders under tests/cases/range.
+ECO_DESIGN := designs/doa_top-eco1.json
+ECO_BENCH := $(ECO)/bench
+ECO_RUNS := $(ECO)/runs
+ECO_RANGE_RUNS := config standby reset
+ECO_BENCH_FILES = $(shell $(PYTHON) -c 'import json; d=json.load(open("$(ECO_DESIGN)")); print(" ".join(d["files"] + [f for m in d["macros"] for f in m["model"]] + d["bench"]["files"]))')
+
+# Reference model and cases
+eco-model-test: $(ECO_SOURCE)/applied
+	$(PYTHON) $(ECO_SOURCE)/model/test_model.py
+
+eco-cases: $(ECO_SOURCE)/applied
+	$(PYTHON) $(ECO_SOURCE)/model/gen_cases.py --out tests/cases $(addprefix --case range/,$(ECO_RANGE_RUNS))
+
+# Check every case folder, released and new, against the patched generator
+eco-cases-check: $(ECO_SOURCE)/applied
+	$(PYTHON) $(ECO_SOURCE)/model/gen_cases.py --check tests/cases
+
+# Check that the comparison finds a changed result and a folder it did not write
+eco-cases-check-broken: $(ECO_SOURCE)/applied
+	rm -rf $(ECO)/cases-broken
+	cp -r tests/cases $(ECO)/cases-broken
+	sed -i '1s/^./2/' $(ECO)/cases-broken/range/config/seg0.out.hex
+	mkdir -p $(ECO)/cases-broken/range/extra
+	! $(PYTHON) $(ECO_SOURCE)/model/gen_cases.py --check $(ECO)/cases-broken > $(ECO)/cases-broken.log 2>&1
+	grep "range/config/seg0.out.hex differs" $(ECO)/cases-broken.log
+	grep "range/extra in" $(ECO)/cases-broken.log
+	@echo "eco-cases-check-broken: the check failed on the changed copy, as it must"
+
+# Testbench on the patched RTL
+$(ECO_BENCH)/Vdoa_tb: $(ECO_SOURCE)/applied $(ECO_DESIGN)
+	@mkdir -p $(@D)
+	$(SIMULATOR_BUILD) $(BENCH_DEFINES) --top-module doa_tb -Mdir $(@D)/obj -o ../Vdoa_tb $(SIMULATOR_LIBRARY) $(KIT_CELL_MODELS) $(ECO_BENCH_FILES)
+
+# Run one bench run and pass only on its own BENCH PASS
+# $(1) is the binary, $(2) the log name, $(3) the plusargs.
+define bench_run
+	@mkdir -p $(ECO_RUNS)
+	@echo "$(2): $(3)"
+	@$(1) $(3) > $(ECO_RUNS)/$(2).log 2>&1; echo "$(2): exit $$?, $$(grep -c 'BENCH PASS' $(ECO_RUNS)/$(2).log) pass line" >> $(ECO_RUNS)/$(2).log
+	@grep -E "BENCH (PASS|FAIL)|Error|error" $(ECO_RUNS)/$(2).log | head -20
+	@grep -qx "BENCH PASS" $(ECO_RUNS)/$(2).log && ! grep -qE "BENCH FAIL|%Error" $(ECO_RUNS)/$(2).log && grep -q "exit 0," $(ECO_RUNS)/$(2).log
+	@echo "$(2): pass"
+endef
+
+eco-bench: eco-bench-released eco-bench-range
+
+eco-bench-released: $(addprefix eco-bench-,$(BENCH_RUNS))
+
+eco-bench-range: $(addprefix eco-bench-range-,$(ECO_RANGE_RUNS))
+
+eco-bench-range-%: $(ECO_BENCH)/Vdoa_tb
+	$(call bench_run,$<,range-$*,+test=$* +cases=tests/cases/range)
+
+eco-bench-%: $(ECO_BENCH)/Vdoa_tb
+	$(call bench_run,$<,$*,+test=$*)
+
+# Check that a dynamic-range run fails on the released RTL, which ignores the register
+eco-bench-broken: $(BUILD)/bench/Vdoa_tb
+	@mkdir -p $(ECO_RUNS)
+	-$(BUILD)/bench/Vdoa_tb +test=config +cases=tests/cases/range > $(ECO_RUNS)/broken-config.log 2>&1
+	! grep -q "BENCH PASS" $(ECO_RUNS)/broken-config.log
+	grep -m 5 "MISMATCH" $(ECO_RUNS)/broken-config.log
+	@echo "eco-bench-broken: the released RTL fails range/config, as it must"
+
+# Equivalence of the two forms of the stop rule
+RANGE_RULE := tests/range_rule/range_rule.sv
+RANGE_PROOF = yosys -q -l $(ECO)/$(1).log -p 'read_slang $(2) $(RANGE_RULE); hierarchy -top range_rule; proc; flatten; opt_clean; sat -prove mismatch 0 -verify -show-inputs'
+
+eco-range-proof:
+	@mkdir -p $(ECO)
+	$(call RANGE_PROOF,range_proof,)
+	grep -q "SUCCESS" $(ECO)/range_proof.log
+	@echo "eco-range-proof: the bound form equals the exponent form for every peak, first exponent and D"
+
+# Check that the proof finds a bound one bit too high
+eco-range-proof-broken:
+	@mkdir -p $(ECO)
+	! $(call RANGE_PROOF,range_proof_broken,-G BOUND_OFFSET=1)
+	grep -q "model found: FAIL" $(ECO)/range_proof_broken.log
+	grep -E '^ +\\(peak|first_exponent|dynamic_range) ' $(ECO)/range_proof_broken.log
+	@echo "eco-range-proof-broken: the proof fails on the broken bound, as it must"
+
+.PHONY: eco-model-test eco-cases eco-cases-check eco-cases-check-broken eco-bench eco-bench-released eco-bench-range eco-bench-broken \
+        eco-range-proof eco-range-proof-broken
+
+# Continuous integration
+# The released generator fails on tests/cases/range, which it does not know,
+# so the patched generator checks every case folder in its place.
+CI_CHECKS := $(patsubst cases-check,eco-cases-check eco-cases-check-broken,$(CI_CHECKS)) eco-model-test eco-bench-range eco-bench-broken \
+             eco-range-proof eco-range-proof-broken
