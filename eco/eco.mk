@@ -45,4 +45,149 @@ eco-synth: $(ECO_SYNTH)/engine/doa_engine.v $(ECO_SYNTH)/top/doa_top.v
 
 .PHONY: eco-synth
 
+# Plan the patch of each level
+# The plan reads the frozen level's routed netlist and DEF and the patched
+# netlist, and writes the cells, connections and removals as a Tcl patch.
+ECO_ENGINE := $(ECO)/engine_be
+ECO_TOP := $(ECO)/top
+KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PLAN_LIBERTY := $(foreach vt,LVT RVT SLVT,$(KIT_LIBERTY)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIBERTY)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(KIT_LIBERTY)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib $(KIT_LIBERTY)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+ENGINE_MACRO_LIBERTY := $(foreach macro,fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeregfile_128x64,$(KIT_LIBERTY)/$(macro).lib)
+PLAN_SCRIPTS := flow/eco/plan.py flow/eco/netlist.py
+
+$(ECO_ENGINE)/patch.stamp: FORCE $(ENGINE_BE)/final.odb $(ECO_SYNTH)/engine/doa_engine.v
+	$(call stamp,$(ENGINE_BE)/final.v $(ENGINE_BE)/final.def $(ECO_SYNTH)/engine/doa_engine.v $(PLAN_SCRIPTS))
+
+$(ECO_ENGINE)/patch.tcl: $(ECO_ENGINE)/patch.stamp
+	$(PYTHON) flow/eco/plan.py --frozen $(ENGINE_BE)/final.v --def $(ENGINE_BE)/final.def --patched $(ECO_SYNTH)/engine/doa_engine.v \
+	  --liberty $(PLAN_LIBERTY) $(ENGINE_MACRO_LIBERTY) --cache $(ECO)/engine_liberty.json \
+	  --out $@ --report $(ECO_ENGINE)/patch.json > $(ECO_ENGINE)/patch.log 2>&1 || { tail -5 $(ECO_ENGINE)/patch.log; exit 1; }
+	tail -2 $(ECO_ENGINE)/patch.log
+
+# Apply the engine's patch to its routed database
+ECO_ENGINE_ENV = OUT=$(ECO_ENGINE) FROZEN=$(ENGINE_BE) THREADS=$(THREADS)
+
+$(ECO_ENGINE)/eco.stamp: FORCE $(ECO_ENGINE)/patch.tcl
+	$(call stamp,$(ECO_ENGINE)/patch.tcl $(ENGINE_BE)/final.odb $(ENGINE_BE)/final.spef flow/eco/engine.tcl flow/eco/apply.tcl \
+	  flow/eco/repair.tcl flow/engine/corners.tcl tools/hooks/route_repair.tcl)
+
+$(ECO_ENGINE)/eco.odb: $(ECO_ENGINE)/eco.stamp
+	$(ECO_ENGINE_ENV) PATCH=$(ECO_ENGINE)/patch.tcl $(LAYOUT) -log $(ECO_ENGINE)/eco.log flow/eco/engine.tcl
+
+# Fill, extract, stream and write the views as for the frozen engine
+$(ECO_ENGINE)/final.stamp: FORCE $(ECO_ENGINE)/eco.odb
+	$(call stamp,$(ECO_ENGINE)/eco.odb flow/engine/corners.tcl flow/engine/finish.tcl tools/hooks/extract.tcl constraints/doa_engine.shift.sdc)
+
+$(ECO_ENGINE)/final.odb: $(ECO_ENGINE)/final.stamp
+	$(ECO_ENGINE_ENV) $(LAYOUT) -log $(ECO_ENGINE)/final.log flow/engine/finish.tcl
+
+$(ECO_ENGINE)/final.gds: $(ECO_ENGINE)/final.odb flow/engine/gds.py
+	klayout -zz -r flow/engine/gds.py -rd def_file=$(ECO_ENGINE)/final.def -rd gds_file=$@ > $(ECO_ENGINE)/gds.log
+
+$(ECO_ENGINE)/doa_engine_%.lib: $(ECO_ENGINE)/final.odb flow/engine/views.tcl
+	$(ECO_ENGINE_ENV) CORNER=$(shell echo $* | tr a-z A-Z) $(LAYOUT) -log $(ECO_ENGINE)/views_$*.log flow/engine/views.tcl
+
+$(ECO_ENGINE)/doa_engine.lef: $(ECO_ENGINE)/doa_engine_tt.lib
+
+eco-engine: $(ECO_ENGINE)/final.gds $(addprefix $(ECO_ENGINE)/doa_engine,.lef _ss.lib _tt.lib _ff.lib)
+
+# Plan and apply the top's patch on the ECO engine's views
+ECO_TOP_ENV = TOP_OUT=$(ECO_TOP) FROZEN=$(TOP) THREADS=$(THREADS) ENGINE_LEF=$(ECO_ENGINE)/doa_engine.lef \
+              ENGINE_VIEWS=$(ECO_ENGINE)/doa_engine
+
+$(ECO_TOP)/patch.stamp: FORCE $(TOP)/final.odb $(ECO_SYNTH)/top/doa_top.v $(ECO_ENGINE)/doa_engine_ss.lib
+	$(call stamp,$(TOP)/final.v $(TOP)/final.def $(ECO_SYNTH)/top/doa_top.v $(ECO_ENGINE)/doa_engine_ss.lib $(PLAN_SCRIPTS))
+
+$(ECO_TOP)/patch.tcl: $(ECO_TOP)/patch.stamp
+	$(PYTHON) flow/eco/plan.py --frozen $(TOP)/final.v --def $(TOP)/final.def --patched $(ECO_SYNTH)/top/doa_top.v \
+	  --liberty $(PLAN_LIBERTY) $(ECO_ENGINE)/doa_engine_ss.lib --cache $(ECO)/top_liberty.json \
+	  --out $@ --report $(ECO_TOP)/patch.json > $(ECO_TOP)/patch.log 2>&1 || { tail -5 $(ECO_TOP)/patch.log; exit 1; }
+	tail -2 $(ECO_TOP)/patch.log
+
+$(ECO_TOP)/eco.stamp: FORCE $(ECO_TOP)/patch.tcl $(ECO_ENGINE)/doa_engine.lef
+	$(call stamp,$(ECO_TOP)/patch.tcl $(TOP)/final.odb $(TOP)/final.spef $(ECO_ENGINE)/doa_engine.lef $(ECO_ENGINE)/doa_engine_ss.lib \
+	  $(ECO_ENGINE)/doa_engine_ff.lib flow/eco/top.tcl flow/eco/apply.tcl flow/eco/repair.tcl $(TOP_COMMON) tools/hooks/route_repair.tcl)
+
+$(ECO_TOP)/route.odb: $(ECO_TOP)/eco.stamp
+	$(ECO_TOP_ENV) PATCH=$(ECO_TOP)/patch.tcl $(LAYOUT) -log $(ECO_TOP)/eco.log flow/eco/top.tcl
+
+$(ECO_TOP)/final.stamp: FORCE $(ECO_TOP)/route.odb
+	$(call stamp,$(ECO_TOP)/route.odb $(TOP_COMMON) flow/top/finish.tcl)
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/final.stamp
+	$(ECO_TOP_ENV) $(LAYOUT) -log $(ECO_TOP)/finish.log flow/top/finish.tcl
+	$(PYTHON) flow/top/keepout.py --def $(ECO_TOP)/final.def --lef $(ECO_ENGINE)/doa_engine.lef | tee $(ECO_TOP)/keepout.log
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_ENGINE)/final.gds flow/top/gds.py
+	klayout -zz -r flow/top/gds.py -rd def_file=$(ECO_TOP)/final.def -rd engine_lef=$(ECO_ENGINE)/doa_engine.lef \
+	  -rd engine_gds=$(ECO_ENGINE)/final.gds -rd gds_file=$@ > $(ECO_TOP)/gds.log 2>&1 || { tail -5 $(ECO_TOP)/gds.log; exit 1; }
+
+eco-top: $(ECO_TOP)/final.gds
+
+# Write the sign-off's lists of removed start cells again, and check them
+eco-except: $(ECO_ENGINE)/patch.tcl $(ECO_TOP)/patch.tcl
+	$(PYTHON) flow/eco/frozen_except.py $(ECO_ENGINE)/patch.json --level engine --out signoff/doa_engine-eco1.removed.toml
+	$(PYTHON) flow/eco/frozen_except.py $(ECO_TOP)/patch.json --level top --out signoff/doa_top-eco1.removed.toml
+
+eco-except-check: $(ECO_ENGINE)/patch.tcl $(ECO_TOP)/patch.tcl
+	$(PYTHON) flow/eco/frozen_except.py $(ECO_ENGINE)/patch.json --level engine --out $(ECO)/engine.removed.toml
+	$(PYTHON) flow/eco/frozen_except.py $(ECO_TOP)/patch.json --level top --out $(ECO)/top.removed.toml
+	cmp $(ECO)/engine.removed.toml signoff/doa_engine-eco1.removed.toml
+	cmp $(ECO)/top.removed.toml signoff/doa_top-eco1.removed.toml
+
+# Sign off the ECO revision, the engine first
+ECO_ENGINE_SIGNOFF := $(BUILD)/signoff/doa_engine-eco1
+ECO_TOP_SIGNOFF := $(BUILD)/signoff/doa_top-eco1
+
+signoff-engine-eco: eco-engine eco-except-check
+	signoff run signoff/doa_engine-eco1.toml $(SIGNOFF_FLAGS) --out $(ECO_ENGINE_SIGNOFF)
+
+signoff-top-eco: eco-top eco-except-check
+	signoff run signoff/doa_top-eco1.toml $(SIGNOFF_FLAGS) --out $(ECO_TOP_SIGNOFF)
+
+eco: eco-engine eco-top
+
+.PHONY: eco eco-engine eco-top eco-except eco-except-check signoff-engine-eco signoff-top-eco
+
+# Own checks of the ECO revision
+# The same scripts as for the frozen design, on the revision's routed
+# netlists and with the patched engine RTL where a simulation models the
+# engines.
+ECO_GATESIM := $(ECO)/gatesim
+ECO_ENGINE_SIM_FILES = $(shell $(PYTHON) -c 'import json; d=json.load(open("designs/doa_engine-eco1.json")); print(" ".join(d["files"] + [m for x in d["macros"] for m in x["model"]]))')
+
+eco-scan-sim: $(ECO_ENGINE)/final.v $(ECO_TOP)/final.v
+	$(MAKE) scan-sim-engine scan-sim-top ENGINE_SCAN_NETLIST=$(ECO_ENGINE)/final.v TOP_SCAN_NETLIST=$(ECO_TOP)/final.v \
+	  SCAN_SIM_DIR=$(ECO)/gatesim_scan
+
+eco-standby-sim: $(ECO_TOP)/final.v $(ECO_SOURCE)/applied
+	@mkdir -p $(ECO_GATESIM)/standby
+	$(PYTHON) tests/standby/engine_state.py --design designs/doa_engine-eco1.json --out $(ECO_GATESIM)/standby/engine_state.svh
+	$(PYTHON) tests/standby/gate_netlist.py $< --out $(ECO_GATESIM)/standby --bench $(ECO_ENGINE_SIM_FILES) tests/standby/standby_bench.sv
+	$(GATESIM) -f $(ECO_GATESIM)/standby/files.f --top standby_bench --seed $(GATESIM_SEED) > $(ECO_GATESIM)/standby/standby.log 2>&1 || { grep -v warning $(ECO_GATESIM)/standby/standby.log | tail -40; exit 1; }
+	grep -v warning $(ECO_GATESIM)/standby/standby.log | tail -8
+	grep -q '^standby: PASS' $(ECO_GATESIM)/standby/standby.log
+
+eco-reset-sim: $(ECO_TOP)/final.v
+	@mkdir -p $(ECO_GATESIM)/reset
+	$(PYTHON) tests/standby/gate_netlist.py $< --out $(ECO_GATESIM)/reset --bench tests/reset_known/engine_unknown.sv tests/reset_known/reset_bench.sv
+	$(GATESIM) -f $(ECO_GATESIM)/reset/files.f --top reset_bench --seed $(GATESIM_SEED) > $(ECO_GATESIM)/reset/reset.log 2>&1 || { tail -30 $(ECO_GATESIM)/reset/reset.log; exit 1; }
+	tail -4 $(ECO_GATESIM)/reset/reset.log
+	grep -q '^reset: PASS' $(ECO_GATESIM)/reset/reset.log
+
+eco-flat-timing: $(ECO_TOP)/final.odb $(ECO_ENGINE)/final.odb
+	TOP_DIR=$(ECO_TOP) ENGINE_DIR=$(ECO_ENGINE) CORNER=ss REPORT=$(ECO_TOP)/flat_timing.ss.rpt $(LAYOUT) flow/checks/flat_timing.tcl
+	TOP_DIR=$(ECO_TOP) ENGINE_DIR=$(ECO_ENGINE) CORNER=ff REPORT=$(ECO_TOP)/flat_timing.ff.rpt $(LAYOUT) flow/checks/flat_timing.tcl
+
+eco-slvt: $(ECO_ENGINE)/final.v $(ECO_TOP)/final.v
+	$(PYTHON) flow/checks/slvt_share.py --level doa_engine $(ECO_ENGINE)/final.v 8 --level doa_top $(ECO_TOP)/final.v 1
+
+ECO_CHECKS = eco-except-check eco-scan-sim eco-standby-sim eco-reset-sim eco-flat-timing eco-slvt
+
+eco-checks: $(ECO_CHECKS)
+
+.PHONY: eco-scan-sim eco-standby-sim eco-reset-sim eco-flat-timing eco-slvt eco-checks
+
 include eco/bench.mk

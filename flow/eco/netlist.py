@@ -19,7 +19,8 @@ def read_liberty(paths, cache):
         cell = None
         pin = None
         depth = 0
-        cell_depth = pin_depth = -1
+        cell_depth = pin_depth = bus_depth = -1
+        bus = None
         with opener(path, "rt") as handle:
             for line in handle:
                 stripped = line.strip()
@@ -29,10 +30,15 @@ def read_liberty(paths, cache):
                     cells[match.group(1)] = cell
                     cell_depth = depth
                 elif cell is not None:
-                    match = re.match(r'pin\s*\(\s*"?([^")\s]+)"?\s*\)', stripped)
-                    if match and depth == cell_depth + 1:
-                        pin = {"direction": None, "function": None}
-                        cell["pins"][match.group(1)] = pin
+                    match = re.match(r'(pin|bus)\s*\(\s*"?([^")\s]+)"?\s*\)', stripped)
+                    if match and (depth == cell_depth + 1 or (depth == cell_depth + 2 and bus is not None)):
+                        if match.group(1) == "bus":
+                            bus = {"direction": None, "function": None}
+                            pin = bus
+                            bus_depth = depth
+                        else:
+                            pin = {"direction": bus["direction"] if bus and depth > bus_depth else None, "function": None}
+                            cell["pins"][match.group(2)] = pin
                         pin_depth = depth
                     elif re.match(r"(%s)\s*\(" % "|".join(SEQUENTIAL_KINDS), stripped) and depth == cell_depth + 1:
                         cell["sequential"] = True
@@ -49,7 +55,9 @@ def read_liberty(paths, cache):
                             cell["area"] = float(match.group(1))
                 depth += line.count("{") - line.count("}")
                 if pin is not None and depth <= pin_depth:
-                    pin = None
+                    pin = bus if bus is not None and depth > bus_depth else None
+                if bus is not None and depth <= bus_depth:
+                    bus = None
                 if cell is not None and depth <= cell_depth:
                     cell = None
     if cache:
@@ -131,7 +139,12 @@ class Netlist:
         name = name.lstrip("\\")
         connections = {}
         for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s*)?[^()]*?)\s*\)", pins):
-            if net.strip():
+            net = net.strip()
+            if net.startswith("{"):
+                parts = [part for part in re.split(r",\s*(?![^\[]*\])", net.strip("{} \n")) if part.strip()]
+                for index, part in enumerate(parts):
+                    connections["%s[%d]" % (pin, len(parts) - 1 - index)] = self._net(part)
+            elif net:
                 connections[pin] = self._net(net)
         if not connections and master not in self.library:
             self.physical.append(name)

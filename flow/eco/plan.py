@@ -174,6 +174,14 @@ def compare(frozen, patched, seed, inserted):
     # Compare the clock gates of the frozen registers
     changed = []
     for gate, registers in sorted(frozen.gates.items()):
+        if not registers:
+            # A gate that clocks macros alone pairs by its instance name
+            if gate not in patched.netlist.cells:
+                raise SystemExit("clock gate %s clocks no register and is gone from the patched netlist" % gate)
+            net = patched.netlist.cells[gate]["pins"]["ENA"]
+            if patched_values.get(net) != frozen_values.get(frozen.netlist.cells[gate]["pins"]["ENA"]):
+                changed.append(("gate:%s:ENA" % gate, gate, "ENA", net))
+            continue
         wanted = {patched_enables[r][1] for r in registers}
         if len(wanted) != 1:
             raise SystemExit("registers of clock gate %s take different enables in the patched netlist" % gate)
@@ -503,20 +511,29 @@ def count_masters(cells):
 
 
 def next_scan_pin(netlist, net):
-    # The SI pin that a net reaches through repair's buffers and inverters
-    frontier = [net]
+    # The next SI pin along a chain: through repair's buffers and inverters,
+    # and at the top through an engine's own chain and the clamp behind it
+    frontier = [(net, False)]
     seen = set()
-    for _ in range(8):
+    for _ in range(64):
         following = []
-        for current in frontier:
+        for current, clamped in frontier:
             for cell, pin in netlist.loads.get(current, []):
-                if cell in ("<port>", "<assign>"):
+                if cell in ("<port>", "<assign>") or cell in seen:
                     continue
                 if pin == "SI":
                     return cell
-                if cell not in seen and CLOCK_CELLS.match(netlist.cells[cell]["master"]) and pin == "A":
+                kind = netlist.kind(cell)
+                master = netlist.cells[cell]["master"]
+                outputs = netlist.output_pins(cell)
+                if kind == "macro" and pin.startswith("scan_in["):
+                    seen.add(cell + pin)
+                    out = netlist.cells[cell]["pins"].get(pin.replace("scan_in", "scan_out"))
+                    if out:
+                        following.append((out, True))
+                elif kind == "logic" and (CLOCK_CELLS.match(master) or clamped) and len(outputs) == 1:
                     seen.add(cell)
-                    following.append(netlist.cells[cell]["pins"][netlist.output_pins(cell)[0]])
+                    following.append((netlist.cells[cell]["pins"][outputs[0]], clamped))
         frontier = following
     return None
 
