@@ -189,7 +189,7 @@ class Netlist:
 
 def register_name(instance):
     # Registers keep their RTL name up to the synthesis suffix
-    return instance.split("$")[0]
+    return instance.split("$")[0].replace("\\", "")
 
 
 def stimulus(sources, width, seed):

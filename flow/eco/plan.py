@@ -3,8 +3,8 @@
 
 import argparse
 import json
-import math
 import os
+import random
 import re
 import sys
 
@@ -133,10 +133,30 @@ class Level:
         return self.gate_of.get(register)
 
 
-def compare(frozen, patched, seed, inserted):
+def focused(keys, base, seed):
+    # Start each group of 64 vectors from a vector where the two netlists
+    # differ, and flip a few source words, so that rare conditions next to
+    # the change are drawn often
+    generator = random.Random(seed)
+    values = {key: 0 for key in keys}
+    full = (1 << 64) - 1
+    for group in range(WIDTH // 64):
+        lane = generator.choice(base["lanes"])
+        for key in keys:
+            if key in base["values"] and generator.random() < 0.75:
+                bits = full if (base["values"][key] >> lane) & 1 else 0
+                flips = generator.getrandbits(64) & generator.getrandbits(64) & generator.getrandbits(64)
+                bits ^= flips
+            else:
+                bits = generator.getrandbits(64)
+            values[key] |= bits << (64 * group)
+    return values
+
+
+def compare(frozen, patched, seed, inserted, base=None):
     # Simulate both netlists from the same source values
     keys = sorted(set(frozen.sources) | set(patched.sources))
-    values = stimulus(keys, WIDTH, seed)
+    values = focused(keys, base, seed) if base else stimulus(keys, WIDTH, seed)
     mask = (1 << WIDTH) - 1
     frozen_values = simulate(frozen.netlist, None, {frozen.sources[k]: values[k] for k in frozen.sources}, mask)
     patched_values = simulate(patched.netlist, None, {patched.sources[k]: values[k] for k in patched.sources}, mask)
@@ -153,8 +173,12 @@ def compare(frozen, patched, seed, inserted):
                     and frozen.netlist.kind(cell) == "sequential")
         if loads and loads > register_data.get(value, ("", 0))[1]:
             register_data[value] = (net, loads)
+    # A register's own output wins; a port yields to its port buffer
     for key, net in frozen.sources.items():
-        by_value[values[key]] = net
+        if key.startswith("port:"):
+            by_value.setdefault(values[key], net)
+        else:
+            by_value[values[key]] = net
 
     # Enable of every register, all ones on the free clock
     def enables(level, level_values):
@@ -232,7 +256,13 @@ def compare(frozen, patched, seed, inserted):
     for key, *_ in changed:
         log("  changed %s" % key)
 
+    lanes = 0
+    for key, cell, pin, net in changed:
+        old_net = frozen.netlist.cells[cell]["pins"][pin] if cell != "<port>" else pin
+        lanes |= frozen_values.get(old_net, 0) ^ patched_values.get(net, 0)
+    difference = [lane for lane in range(WIDTH) if (lanes >> lane) & 1][:4096]
     return {"values": values, "mask": mask, "frozen_values": frozen_values, "patched_values": patched_values,
+            "difference": difference,
             "by_value": by_value, "register_data": register_data, "changed": changed, "new_registers": new_registers, "gate_pairs": gate_pairs}
 
 
@@ -301,7 +331,7 @@ def build_plan(args, library, frozen, patched, result, changed, blacklist, place
         data = result["register_data"].get(patched_values.get(pins["D"]), (None,))[0] or net_for(pins["D"])
         gate = patched.gate_of.get(register)
         pair = gate_pairs.get(gate) if gate else None
-        name = cell
+        name = cell.replace("[", "\\[").replace("]", "\\]")
         flop = {"register": register, "master": FLOP, "pins": {"QN": register_nets[pins["QN"]]}, "gate": pair}
         if gate and pair is None:
             # A new enable becomes a hold multiplexer on the free clock
@@ -452,7 +482,12 @@ def main():
         for cell in removed:
             del netlist.cells[cell]
         netlist._index()
-        check = compare(Level(netlist, args.clock), patched, 100 + round_number, args.inserted)
+        base = {"lanes": result["difference"], "values": result["values"]} if result["difference"] else None
+        check = compare(Level(netlist, args.clock), patched, 100 + round_number, args.inserted, base)
+        if not check["changed"] and not check["new_registers"]:
+            plain = compare(Level(netlist, args.clock), patched, 200 + round_number, args.inserted)
+            check["changed"] = plain["changed"]
+            check["new_registers"] = plain["new_registers"]
         wrong = {p for p, f in mapped.items() if f in original and not p.startswith("<")
                  and check["patched_values"].get(p) != check["frozen_values"].get(f)}
         log("round %d: %d cells added, %d removed, %d endpoints differ, %d reused nets disagree"

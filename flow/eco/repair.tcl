@@ -19,9 +19,9 @@ repair_design
 set repair_options {-skip_cell_moves -skip_placing_again -skip_pin_swap -skip_gate_cloning -skip_remap}
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 30 {*}$repair_options
-repair_timing -hold -hold_margin 10 {*}$repair_options
+repair_timing -hold -hold_margin 20 {*}$repair_options
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 10 {*}$repair_options
+repair_timing -hold -hold_margin 20 {*}$repair_options
 unset_case_analysis [get_ports scan_en]
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
