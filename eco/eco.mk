@@ -131,25 +131,30 @@ eco-except: $(ECO_ENGINE)/patch.tcl $(ECO_TOP)/patch.tcl
 	$(PYTHON) flow/eco/frozen_except.py $(ECO_ENGINE)/patch.json --level engine --out signoff/doa_engine-eco1.removed.toml
 	$(PYTHON) flow/eco/frozen_except.py $(ECO_TOP)/patch.json --level top --out signoff/doa_top-eco1.removed.toml
 
-eco-except-check: $(ECO_ENGINE)/patch.tcl $(ECO_TOP)/patch.tcl
+eco-except-check: eco-except-check-engine eco-except-check-top
+
+eco-except-check-engine: $(ECO_ENGINE)/patch.tcl
 	$(PYTHON) flow/eco/frozen_except.py $(ECO_ENGINE)/patch.json --level engine --out $(ECO)/engine.removed.toml
-	$(PYTHON) flow/eco/frozen_except.py $(ECO_TOP)/patch.json --level top --out $(ECO)/top.removed.toml
 	cmp $(ECO)/engine.removed.toml signoff/doa_engine-eco1.removed.toml
+
+eco-except-check-top: $(ECO_TOP)/patch.tcl
+	$(PYTHON) flow/eco/frozen_except.py $(ECO_TOP)/patch.json --level top --out $(ECO)/top.removed.toml
 	cmp $(ECO)/top.removed.toml signoff/doa_top-eco1.removed.toml
 
 # Sign off the ECO revision, the engine first
 ECO_ENGINE_SIGNOFF := $(BUILD)/signoff/doa_engine-eco1
 ECO_TOP_SIGNOFF := $(BUILD)/signoff/doa_top-eco1
 
-signoff-engine-eco: eco-engine eco-except-check
+signoff-engine-eco: eco-engine eco-except-check-engine
 	signoff run signoff/doa_engine-eco1.toml $(SIGNOFF_FLAGS) --out $(ECO_ENGINE_SIGNOFF)
 
-signoff-top-eco: eco-top eco-except-check
+signoff-top-eco: eco-top eco-except-check-top
 	signoff run signoff/doa_top-eco1.toml $(SIGNOFF_FLAGS) --out $(ECO_TOP_SIGNOFF)
 
 eco: eco-engine eco-top
 
-.PHONY: eco eco-engine eco-top eco-except eco-except-check signoff-engine-eco signoff-top-eco
+.PHONY: eco eco-engine eco-top eco-except eco-except-check eco-except-check-engine eco-except-check-top \
+        signoff-engine-eco signoff-top-eco
 
 # Own checks of the ECO revision
 # The same scripts as for the frozen design, on the revision's routed
@@ -184,10 +189,41 @@ eco-flat-timing: $(ECO_TOP)/final.odb $(ECO_ENGINE)/final.odb
 eco-slvt: $(ECO_ENGINE)/final.v $(ECO_TOP)/final.v
 	$(PYTHON) flow/checks/slvt_share.py --level doa_engine $(ECO_ENGINE)/final.v 8 --level doa_top $(ECO_TOP)/final.v 1
 
-ECO_CHECKS = eco-except-check eco-scan-sim eco-standby-sim eco-reset-sim eco-flat-timing eco-slvt
+# Hold each level's slack and the flat slack within 5 ps of the frozen
+# design's, from the sign-off runs and flat timing of the same build
+ECO_GOALS = --level doa_engine $(ENGINE_SIGNOFF)/report.json $(ECO_ENGINE_SIGNOFF)/report.json \
+            --level doa_top $(TOP_SIGNOFF)/report.json $(ECO_TOP_SIGNOFF)/report.json
+
+eco-goals:
+	$(PYTHON) flow/checks/eco_goals.py $(ECO_GOALS) --flat $(TOP) $(ECO_TOP)
+
+# Check that a revision whose engine setup fell 6 ps fails
+eco-goals-broken:
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  report["figures"]["setup_slack_ns"] = json.load(open(sys.argv[2]))["figures"]["setup_slack_ns"] - 0.006; \
+	  json.dump(report, open(sys.argv[3], "w"))' $(ECO_ENGINE_SIGNOFF)/report.json $(ENGINE_SIGNOFF)/report.json $(ECO)/broken_report.json
+	! $(PYTHON) flow/checks/eco_goals.py --level doa_engine $(ENGINE_SIGNOFF)/report.json $(ECO)/broken_report.json \
+	  --flat $(TOP) $(ECO_TOP) > $(ECO)/eco_goals_broken.log 2>&1
+	grep -q '^eco_goals: FAIL doa_engine setup' $(ECO)/eco_goals_broken.log
+	@echo "eco-goals-broken: the check failed on a 6 ps loss, as it must"
+
+ECO_CHECKS = eco-except-check eco-scan-sim eco-standby-sim eco-reset-sim eco-flat-timing eco-slvt eco-goals eco-goals-broken \
+             eco-range-proof eco-range-proof-broken
 
 eco-checks: $(ECO_CHECKS)
 
-.PHONY: eco-scan-sim eco-standby-sim eco-reset-sim eco-flat-timing eco-slvt eco-checks
+.PHONY: eco-scan-sim eco-standby-sim eco-reset-sim eco-flat-timing eco-slvt eco-goals eco-goals-broken eco-checks
+
+# Release run of the frozen design and the ECO revision in one build
+release-eco:
+	BUILD=$(BUILD) THREADS=$(THREADS) bash flow/eco/release.sh
+
+print-own-checks:
+	@echo $(OWN_CHECKS) signoff-inputs-broken
+
+print-eco-checks:
+	@echo $(ECO_CHECKS)
+
+.PHONY: release-eco print-own-checks print-eco-checks
 
 include eco/bench.mk
