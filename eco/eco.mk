@@ -26,8 +26,11 @@ eco-source: $(ECO_SOURCE)/applied
 # logic that the ECO copies into the routed databases.
 ECO_SYNTH := $(ECO)/synth
 
-$(ECO_SYNTH)/%.stamp: $(ECO_SOURCE)/applied FORCE
-	$(call stamp,$(ECO)/source.stamp tools/synth.tcl constraints/doa_$*.*.sdc)
+$(ECO_SYNTH)/engine.stamp: $(ECO_SOURCE)/applied FORCE
+	$(call stamp,$(addprefix $(ECO_SOURCE)/,$(ENGINE_RTL)) tools/synth.tcl constraints/doa_engine.*.sdc)
+
+$(ECO_SYNTH)/top.stamp: $(ECO_SOURCE)/applied FORCE
+	$(call stamp,$(addprefix $(ECO_SOURCE)/,$(TOP_RTL)) tools/synth.tcl constraints/doa_top.*.sdc)
 
 $(ECO_SYNTH)/engine/doa_engine.v: $(ECO_SYNTH)/engine.stamp
 	@mkdir -p $(@D)
