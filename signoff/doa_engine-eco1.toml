@@ -30,6 +30,31 @@ min = 0.0201
 figure = "hold_slack_ns"
 min = 0.0068
 
+# Bounds on the ECO from its own logic
+# The plan adds 512 cells (84 scan flops, 136 hold multiplexer cells and
+# 292 gates copied from the patched netlist) and sweeps 155; repair of the
+# new logic adds about 100 buffers and sizes none of the start cells. About
+# 1,050 nets change pins, and the router moves some of their neighbours.
+[[goal]]
+figure = "cells_added"
+max = 700
+
+[[goal]]
+figure = "cells_removed"
+max = 160
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
+
 [[mode]]
 name = "func"
 sdc = ["constraints/doa_engine.func.sdc"]

@@ -29,6 +29,29 @@ min = 0.0317
 figure = "hold_slack_ns"
 min = 0.0010
 
+# Bounds on the ECO from its own logic
+# The plan adds 41 cells (8 scan flops and 33 gates) and sweeps 4; repair
+# adds a few buffers. About 90 nets change pins.
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 5
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
+
 [[mode]]
 name = "func"
 sdc = ["constraints/doa_top.func.sdc"]
