@@ -165,10 +165,12 @@ def compare(frozen, patched, seed, inserted, base=None):
     # Index the frozen nets by value, earliest first
     by_value = {}
     register_data = {}
+    source_nets = set(frozen.sources.values())
     for net, value in frozen_values.items():
         if net in frozen.netlist_gclk or net.startswith("clknet"):
             continue
-        by_value.setdefault(value, net)
+        if net not in source_nets:
+            by_value.setdefault(value, net)
         loads = sum(1 for cell, pin in frozen.netlist.loads.get(net, []) if pin == "D" and cell in frozen.netlist.cells
                     and frozen.netlist.kind(cell) == "sequential")
         if loads and loads > register_data.get(value, ("", 0))[1]:
