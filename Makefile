@@ -589,13 +589,46 @@ flat-timing: $(TOP)/final.odb $(ENGINE_BE)/final.odb
 
 .PHONY: flat-timing
 
+include eco/eco.mk
+
 # Hand-off views of both levels
 # The views are taken from the routed databases and the sign-off runs as they
 # stand, and never start the layout, so run route-engine, final-top and both
 # sign-off runs first. Name the run with HANDOFF_RUN, for the manifests.
 # VARIANT selects the product, whose layout and sign-off folders the
-# variables at the top of this file name.
+# variables at the top of this file name. REVISION=eco1 hands off the ECO
+# revision of the design of the specification instead, from the ECO's
+# routed databases and sign-off runs (make eco, signoff-engine-eco and
+# signoff-top-eco), into a folder of its own.
+REVISION ?=
+ifeq ($(REVISION),)
 HANDOFF := $(BUILD)/handoff
+ROUTED_ENGINE := $(ENGINE_BE)
+ROUTED_TOP := $(TOP)
+ENGINE_SIGNOFF_RUN := $(ENGINE_SIGNOFF)
+TOP_SIGNOFF_RUN := $(TOP_SIGNOFF)
+ENGINE_LEVEL := $(ENGINE_NAME)
+TOP_LEVEL := $(TOP_NAME)
+HANDOFF_PRODUCT := $(if $(VARIANT),derivative $(VARIANT),design of the specification)
+else ifeq ($(REVISION)$(VARIANT),eco1)
+HANDOFF := $(BUILD)/handoff-eco1
+ROUTED_ENGINE := $(ECO_ENGINE)
+ROUTED_TOP := $(ECO_TOP)
+ENGINE_SIGNOFF_RUN := $(ECO_ENGINE_SIGNOFF)
+TOP_SIGNOFF_RUN := $(ECO_TOP_SIGNOFF)
+ENGINE_LEVEL := doa_engine-eco1
+TOP_LEVEL := doa_top-eco1
+HANDOFF_PRODUCT := design of the specification, ECO revision eco1
+ENGINE_REVISION := --revision eco1 $(ECO_PATCHES) --frozen $(ENGINE_BE)/final.odb
+TOP_REVISION := --revision eco1 $(ECO_PATCHES) --frozen $(TOP)/final.odb
+else
+$(error REVISION is empty for the frozen design, or eco1, which only the design of the specification has)
+endif
+
+# The ECO keeps the frozen grid and bumps, so every revision hands off the
+# frozen top's bump map.
+BUMP_MAP := $(TOP)/bumps.tsv
+
 HANDOFF_ENGINE := $(HANDOFF)/doa_engine
 HANDOFF_TOP := $(HANDOFF)/doa_top
 HANDOFF_CHECKS := $(HANDOFF)/checks
@@ -603,7 +636,6 @@ HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift standby
 HANDOFF_RUN ?=
-HANDOFF_PRODUCT := $(if $(VARIANT),derivative $(VARIANT),design of the specification)
 OPENROAD = openroad -threads $(THREADS) -no_splash -exit
 STA = sta -no_splash -exit
 upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
@@ -615,7 +647,7 @@ mode_corners = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNER
 # make -n prints the stamp command of every stage of both levels as it would
 # run now. Each stamp must list the same inputs, the committed ones as checked
 # out and the built ones as the next stage read them, or the hand-off stops.
-CHECK_STAMPS = $(MAKE) --no-print-directory -n $(TOP)/final.gds > $(HANDOFF_CHECKS)/stamps.plan \
+CHECK_STAMPS = $(MAKE) --no-print-directory -n $(ROUTED_TOP)/final.gds > $(HANDOFF_CHECKS)/stamps.plan \
   && $(PYTHON) flow/handoff/check_stamps.py $(HANDOFF_CHECKS)/stamps.plan --build $(BUILD) --record $(HANDOFF_CHECKS)/stamps.tsv
 
 handoff-stamps:
@@ -651,10 +683,10 @@ stamps-broken: $(ENGINE)/placed.odb
 
 # Check that the layout and sign-off have run
 handoff-inputs: handoff-stamps
-	@for file in $(ENGINE_BE)/final.odb $(ENGINE_BE)/final.def $(ENGINE_BE)/final.gds $(ENGINE_BE)/doa_engine.lef \
-	  $(addprefix $(ENGINE_BE)/doa_engine_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
-	  $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/bumps.tsv \
-	  $(ENGINE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json; do \
+	@for file in $(ROUTED_ENGINE)/final.odb $(ROUTED_ENGINE)/final.def $(ROUTED_ENGINE)/final.gds $(ROUTED_ENGINE)/doa_engine.lef \
+	  $(addprefix $(ROUTED_ENGINE)/doa_engine_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
+	  $(ROUTED_TOP)/final.odb $(ROUTED_TOP)/final.def $(ROUTED_TOP)/final.gds $(BUMP_MAP) \
+	  $(ENGINE_SIGNOFF_RUN)/report.json $(TOP_SIGNOFF_RUN)/report.json; do \
 	  test -s $$file || { echo "handoff: $$file is missing, so the layout or sign-off has not run"; exit 1; }; \
 	done
 	@echo "handoff: routed databases and sign-off reports found"
@@ -663,7 +695,7 @@ handoff-inputs: handoff-stamps
 # The router's own extraction gives net capacitances up to three times
 # OpenROAD's, which sign-off times with, so both levels are extracted in
 # OpenROAD. The kit has one set of rules, so the corners share one extraction.
-$(HANDOFF_ENGINE)/doa_engine.v: $(ENGINE_BE)/final.def flow/handoff/export.tcl flow/common/platform.tcl | handoff-inputs
+$(HANDOFF_ENGINE)/doa_engine.v: $(ROUTED_ENGINE)/final.def flow/handoff/export.tcl flow/common/platform.tcl | handoff-inputs
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	cp $< $(@D)/doa_engine.def
 	DESIGN=doa_engine HANDOFF_DIR=$(@D) $(OPENROAD) flow/handoff/export.tcl > $(HANDOFF_LOGS)/export_doa_engine.log 2>&1 \
@@ -671,33 +703,33 @@ $(HANDOFF_ENGINE)/doa_engine.v: $(ENGINE_BE)/final.def flow/handoff/export.tcl f
 	for corner in $(HANDOFF_CORNERS); do cp $(@D)/doa_engine.spef $(@D)/doa_engine.$$corner.spef; done
 	rm $(@D)/doa_engine.spef
 
-$(HANDOFF_TOP)/doa_top.v: $(TOP)/final.def flow/handoff/export.tcl flow/common/platform.tcl | handoff-inputs
+$(HANDOFF_TOP)/doa_top.v: $(ROUTED_TOP)/final.def flow/handoff/export.tcl flow/common/platform.tcl | handoff-inputs
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	cp $< $(@D)/doa_top.def
-	DESIGN=doa_top HANDOFF_DIR=$(@D) ENGINE_LEF=$(ENGINE_BE)/doa_engine.lef $(OPENROAD) flow/handoff/export.tcl \
+	DESIGN=doa_top HANDOFF_DIR=$(@D) ENGINE_LEF=$(ROUTED_ENGINE)/doa_engine.lef $(OPENROAD) flow/handoff/export.tcl \
 	  > $(HANDOFF_LOGS)/export_doa_top.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/export_doa_top.log; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do cp $(@D)/doa_top.spef $(@D)/doa_top.$$corner.spef; done
 	rm $(@D)/doa_top.spef
 
 # Engine database, layout and timing views as the flow wrote them
 handoff-engine-copies: $(HANDOFF_ENGINE)/doa_engine.v
-	cp $(ENGINE_BE)/final.odb $(HANDOFF_ENGINE)/doa_engine.odb
-	cp $(ENGINE_BE)/final.gds $(HANDOFF_ENGINE)/doa_engine.gds
-	cp $(ENGINE_BE)/doa_engine.lef $(HANDOFF_ENGINE)/doa_engine.lef
-	for corner in $(HANDOFF_CORNERS); do cp $(ENGINE_BE)/doa_engine_$$corner.lib $(HANDOFF_ENGINE)/; done
+	cp $(ROUTED_ENGINE)/final.odb $(HANDOFF_ENGINE)/doa_engine.odb
+	cp $(ROUTED_ENGINE)/final.gds $(HANDOFF_ENGINE)/doa_engine.gds
+	cp $(ROUTED_ENGINE)/doa_engine.lef $(HANDOFF_ENGINE)/doa_engine.lef
+	for corner in $(HANDOFF_CORNERS); do cp $(ROUTED_ENGINE)/doa_engine_$$corner.lib $(HANDOFF_ENGINE)/; done
 	cp power/doa_engine.upf $(HANDOFF_ENGINE)/
 
 # Top database, layout, power intent, bumps and IR maps
 handoff-top-copies: $(HANDOFF_TOP)/doa_top.v
-	cp $(TOP)/final.odb $(HANDOFF_TOP)/doa_top.odb
-	cp $(TOP)/final.gds $(HANDOFF_TOP)/doa_top.gds
+	cp $(ROUTED_TOP)/final.odb $(HANDOFF_TOP)/doa_top.odb
+	cp $(ROUTED_TOP)/final.gds $(HANDOFF_TOP)/doa_top.gds
 	rm -f $(HANDOFF_TOP)/doa_engine.upf
 	cp power/doa_top.upf $(HANDOFF_TOP)/
-	cp $(TOP)/bumps.tsv $(HANDOFF_TOP)/doa_top.bumps.tsv
+	cp $(BUMP_MAP) $(HANDOFF_TOP)/doa_top.bumps.tsv
 	rm -rf $(HANDOFF_TOP)/ir
-	$(PYTHON) flow/checks/ir_map.py $(ENGINE_SIGNOFF) --level engine --limits signoff/doa_engine.limits.toml \
+	$(PYTHON) flow/checks/ir_map.py $(ENGINE_SIGNOFF_RUN) --level engine --limits signoff/doa_engine.limits.toml \
 	  --out $(HANDOFF_TOP)/ir --summary $(HANDOFF_TOP)/ir/loads.txt
-	$(PYTHON) flow/checks/ir_map.py $(TOP_SIGNOFF) --level top --limits signoff/doa_top.limits.toml \
+	$(PYTHON) flow/checks/ir_map.py $(TOP_SIGNOFF_RUN) --level top --limits signoff/doa_top.limits.toml \
 	  --out $(HANDOFF_TOP)/ir --summary $(HANDOFF_TOP)/ir/loads.txt --append
 
 .PHONY: handoff-inputs handoff-engine-copies handoff-top-copies
@@ -805,10 +837,10 @@ ENGINE_READBACK = $(foreach run,$(mode_corners),$(HANDOFF_CHECKS)/doa_engine.$(r
 TOP_READBACK = $(foreach run,$(mode_corners),$(HANDOFF_CHECKS)/doa_top.$(run).tsv)
 
 handoff-timing: $(ENGINE_READBACK) $(TOP_READBACK)
-	$(PYTHON) flow/handoff/compare_slack.py $(ENGINE_READBACK) --level $(ENGINE_NAME) \
-	  --report $(ENGINE_SIGNOFF)/report.json --modes $(HANDOFF_MODES) --corners $(call upper,$(HANDOFF_CORNERS))
-	$(PYTHON) flow/handoff/compare_slack.py $(TOP_READBACK) --level $(TOP_NAME) \
-	  --report $(TOP_SIGNOFF)/report.json --modes $(HANDOFF_MODES) --corners $(call upper,$(HANDOFF_CORNERS))
+	$(PYTHON) flow/handoff/compare_slack.py $(ENGINE_READBACK) --level $(ENGINE_LEVEL) \
+	  --report $(ENGINE_SIGNOFF_RUN)/report.json --modes $(HANDOFF_MODES) --corners $(call upper,$(HANDOFF_CORNERS))
+	$(PYTHON) flow/handoff/compare_slack.py $(TOP_READBACK) --level $(TOP_LEVEL) \
+	  --report $(TOP_SIGNOFF_RUN)/report.json --modes $(HANDOFF_MODES) --corners $(call upper,$(HANDOFF_CORNERS))
 
 # Time the top's Liberty views at the port budgets
 # A chip that gives the block exactly its budgets must see every port's
@@ -842,8 +874,8 @@ handoff-budgets: $(foreach mode,$(BUDGET_MODES),$(call budget_runs,budget,$(mode
                    $(call budget_runs,budget_view,$(mode),tsv) $(call budget_runs,budget,$(mode),tsv))
 	$(foreach mode,$(BUDGET_MODES),$(PYTHON) flow/handoff/check_budget_view.py \
 	  $(foreach corner,$(HANDOFF_CORNERS),--run $(HANDOFF_CHECKS)/budget_view.$(mode).$(corner).tsv $(HANDOFF_TOP)/doa_top.$(mode).$(corner).sdc) &&) true
-	$(foreach mode,$(BUDGET_MODES),$(PYTHON) flow/handoff/compare_slack.py $(call budget_runs,budget,$(mode),tsv) --level $(TOP_NAME) \
-	  --report $(TOP_SIGNOFF)/report.json --modes $(mode) --corners $(call upper,$(HANDOFF_CORNERS)) --at-least 0 &&) true
+	$(foreach mode,$(BUDGET_MODES),$(PYTHON) flow/handoff/compare_slack.py $(call budget_runs,budget,$(mode),tsv) --level $(TOP_LEVEL) \
+	  --report $(TOP_SIGNOFF_RUN)/report.json --modes $(mode) --corners $(call upper,$(HANDOFF_CORNERS)) --at-least 0 &&) true
 
 # Read the databases, physical netlists and abstracts back
 handoff-layout: handoff-views
@@ -870,9 +902,9 @@ handoff-run-name:
 handoff: handoff-run-name handoff-stamps handoff-views handoff-upf handoff-timing handoff-budgets handoff-layout
 	$(CHECK_STAMPS)
 	$(PYTHON) flow/handoff/manifest.py $(HANDOFF_ENGINE) --run $(HANDOFF_RUN) --product '$(HANDOFF_PRODUCT)' \
-	  --signoff $(ENGINE_NAME) $(ENGINE_SIGNOFF) --stamps $(HANDOFF_CHECKS)/stamps.tsv
+	  --signoff $(ENGINE_LEVEL) $(ENGINE_SIGNOFF_RUN) --stamps $(HANDOFF_CHECKS)/stamps.tsv $(ENGINE_REVISION)
 	$(PYTHON) flow/handoff/manifest.py $(HANDOFF_TOP) --run $(HANDOFF_RUN) --product '$(HANDOFF_PRODUCT)' \
-	  --signoff $(TOP_NAME) $(TOP_SIGNOFF) --stamps $(HANDOFF_CHECKS)/stamps.tsv
+	  --signoff $(TOP_LEVEL) $(TOP_SIGNOFF_RUN) --stamps $(HANDOFF_CHECKS)/stamps.tsv $(TOP_REVISION)
 
 .PHONY: handoff handoff-run-name handoff-stamps handoff-views handoff-upf handoff-timing handoff-budgets handoff-layout
 
@@ -891,6 +923,21 @@ HANDOFF_BROKEN := $(HANDOFF)/broken
 BROKEN_ENGINE := $(HANDOFF_BROKEN)/doa_engine
 STAMP_BUILD := $(HANDOFF_BROKEN)/build
 
+# The stamp cases copy the stages of the revision's chain. For the ECO, the
+# changed committed input is one of the ECO's own stages, and the changed
+# built file is one of the frozen stages that it reads. A stage is copied as
+# links to its files, never as a link to its folder, because a build folder
+# may hold its stages as links and the damaged stamps must stay in the copy.
+ifeq ($(REVISION),)
+STAMPED_STAGES := synth engine engine_be top
+BROKEN_STAMP := engine_be/route.stamp
+BROKEN_STAMP_INPUT := flow/engine/route.tcl
+else
+STAMPED_STAGES := synth engine engine_be top eco1 eco1/synth eco1/engine_be eco1/top
+BROKEN_STAMP := eco1/engine_be/eco.stamp
+BROKEN_STAMP_INPUT := flow/eco/engine.tcl
+endif
+
 handoff-broken: handoff-views $(foreach mode,$(BUDGET_MODES),$(HANDOFF_CHECKS)/budget.$(mode).ss.sdc \
                   $(HANDOFF_CHECKS)/budget.$(mode).ss.tsv $(HANDOFF_CHECKS)/budget_view.$(mode).ss.tsv)
 	rm -rf $(HANDOFF_BROKEN)
@@ -902,8 +949,8 @@ handoff-broken: handoff-views $(foreach mode,$(BUDGET_MODES),$(HANDOFF_CHECKS)/b
 	  --setup-uncertainty 40
 	GATE_VIEWS=$(GATE_VIEWS) DESIGN=doa_engine MODE=func CORNER=SS HANDOFF_DIR=$(BROKEN_ENGINE) RESULT=$(HANDOFF_BROKEN)/doa_engine.func.ss.tsv \
 	  $(STA) flow/handoff/timing.tcl > $(HANDOFF_BROKEN)/timing.log 2>&1 || { tail -20 $(HANDOFF_BROKEN)/timing.log; exit 1; }
-	! $(PYTHON) flow/handoff/compare_slack.py $(HANDOFF_BROKEN)/doa_engine.func.ss.tsv --level $(ENGINE_NAME) \
-	  --report $(ENGINE_SIGNOFF)/report.json --modes func --corners SS > $(HANDOFF_BROKEN)/timing.compare.log
+	! $(PYTHON) flow/handoff/compare_slack.py $(HANDOFF_BROKEN)/doa_engine.func.ss.tsv --level $(ENGINE_LEVEL) \
+	  --report $(ENGINE_SIGNOFF_RUN)/report.json --modes func --corners SS > $(HANDOFF_BROKEN)/timing.compare.log
 	cat $(HANDOFF_BROKEN)/timing.compare.log
 	grep -q '^setup/func/SS .* FAIL$$' $(HANDOFF_BROKEN)/timing.compare.log
 	@echo "handoff-broken: abstract"
@@ -957,8 +1004,8 @@ handoff-broken: handoff-views $(foreach mode,$(BUDGET_MODES),$(HANDOFF_CHECKS)/b
 	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_TOP)/doa_top_layout_ss.lib $(HANDOFF_BROKEN)/doa_top_layout_ss.lib --late-setup 's_axis_tdata[20]' 300
 	MODE=func CORNER=SS LIBERTY=$(HANDOFF_BROKEN)/doa_top_layout_ss.lib WRAPPER=$(HANDOFF_CHECKS)/budget.func.ss RESULT=$(HANDOFF_BROKEN)/budget.ss.tsv \
 	  $(STA) flow/handoff/budget_timing.tcl > $(HANDOFF_BROKEN)/budget.log 2>&1 || { tail -20 $(HANDOFF_BROKEN)/budget.log; exit 1; }
-	! $(PYTHON) flow/handoff/compare_slack.py $(HANDOFF_BROKEN)/budget.ss.tsv --level $(TOP_NAME) \
-	  --report $(TOP_SIGNOFF)/report.json --modes func --corners SS --at-least 0 > $(HANDOFF_BROKEN)/budget.compare.log
+	! $(PYTHON) flow/handoff/compare_slack.py $(HANDOFF_BROKEN)/budget.ss.tsv --level $(TOP_LEVEL) \
+	  --report $(TOP_SIGNOFF_RUN)/report.json --modes func --corners SS --at-least 0 > $(HANDOFF_BROKEN)/budget.compare.log
 	cat $(HANDOFF_BROKEN)/budget.compare.log
 	grep -q '^setup/func/SS .* FAIL$$' $(HANDOFF_BROKEN)/budget.compare.log
 	@echo "handoff-broken: power intent naming a pin that the netlist does not hold"
@@ -985,24 +1032,23 @@ handoff-broken: handoff-views $(foreach mode,$(BUDGET_MODES),$(HANDOFF_CHECKS)/b
 	  $(HANDOFF_BROKEN)/register.upf.log
 	@echo "handoff-broken: stamps of a copied build folder"
 	mkdir -p $(STAMP_BUILD)
-	for stage in synth engine engine_be top signoff; do cp -rs $(abspath $(BUILD))/$$stage $(STAMP_BUILD)/; done
-	for stamp in $$(cd $(BUILD) && find synth engine engine_be top -maxdepth 1 -name '*.stamp'); do \
+	for stage in $(filter-out eco1/%,$(STAMPED_STAGES)) signoff; do cp -rsL $(abspath $(BUILD))/$$stage $(STAMP_BUILD)/; done
+	for stamp in $$(cd $(BUILD) && find -H $(STAMPED_STAGES) -maxdepth 1 -name '*.stamp'); do \
 	  rm $(STAMP_BUILD)/$$stamp; sed 's|  $(BUILD)/|  $(STAMP_BUILD)/|' $(BUILD)/$$stamp > $(STAMP_BUILD)/$$stamp; done
-	sed -i -E 's|^[0-9a-f]{12}(.*  flow/engine/route\.tcl)$$|000000000000\1|' $(STAMP_BUILD)/engine_be/route.stamp
+	sed -i -E 's|^[0-9a-f]{12}(.*  $(subst .,\.,$(BROKEN_STAMP_INPUT)))$$|000000000000\1|' $(STAMP_BUILD)/$(BROKEN_STAMP)
 	! $(MAKE) --no-print-directory handoff BUILD=$(STAMP_BUILD) HANDOFF_RUN=broken > $(HANDOFF_BROKEN)/stamps.log 2>&1
 	grep '^FAIL\|^stamps: FAIL' $(HANDOFF_BROKEN)/stamps.log
-	grep -q '^FAIL $(STAMP_BUILD)/engine_be/route.stamp: flow/engine/route.tcl: the checked-out file differs' $(HANDOFF_BROKEN)/stamps.log
-	test -z "$$(find $(STAMP_BUILD)/handoff -name manifest.tsv)"
+	grep -q '^FAIL $(STAMP_BUILD)/$(BROKEN_STAMP): $(BROKEN_STAMP_INPUT): the checked-out file differs' $(HANDOFF_BROKEN)/stamps.log
+	test -z "$$(find $(STAMP_BUILD)/$(notdir $(HANDOFF)) -name manifest.tsv)"
 	@echo "handoff-broken: stamps of a build folder with a stage's output changed after the next stage read it"
-	sed 's|  $(BUILD)/|  $(STAMP_BUILD)/|' $(BUILD)/engine_be/route.stamp > $(STAMP_BUILD)/engine_be/route.stamp
+	sed 's|  $(BUILD)/|  $(STAMP_BUILD)/|' $(BUILD)/$(BROKEN_STAMP) > $(STAMP_BUILD)/$(BROKEN_STAMP)
 	rm $(STAMP_BUILD)/engine/floorplan.odb
 	{ cat $(BUILD)/engine/floorplan.odb; echo changed; } > $(STAMP_BUILD)/engine/floorplan.odb
 	! $(MAKE) --no-print-directory handoff BUILD=$(STAMP_BUILD) HANDOFF_RUN=broken > $(HANDOFF_BROKEN)/chain.log 2>&1
 	grep '^FAIL\|^stamps: FAIL' $(HANDOFF_BROKEN)/chain.log
 	grep -q '^FAIL $(STAMP_BUILD)/engine/global.stamp: $(STAMP_BUILD)/engine/floorplan.odb: the built file differs' $(HANDOFF_BROKEN)/chain.log
-	test -z "$$(find $(STAMP_BUILD)/handoff -name manifest.tsv)"
+	test -z "$$(find $(STAMP_BUILD)/$(notdir $(HANDOFF)) -name manifest.tsv)"
 	@echo "handoff-broken: every read-back failed on its damaged copy, as it must"
 
 .PHONY: handoff-broken
 
-include eco/eco.mk

@@ -30,6 +30,8 @@ def main():
     parser.add_argument("--product", required=True, help="design of the specification, or the derivative's name")
     parser.add_argument("--signoff", nargs=2, required=True, metavar=("NAME", "FOLDER"), help="the level's sign-off run")
     parser.add_argument("--stamps", required=True, type=Path, help="record of the stamp check, which must have passed")
+    parser.add_argument("--revision", nargs="+", metavar=("NAME", "PATCH"), help="ECO revision and its patches")
+    parser.add_argument("--frozen", type=Path, help="the frozen level's database, which the ECO started from")
     arguments = parser.parse_args()
 
     # Take the commit from the stamp check
@@ -50,6 +52,20 @@ def main():
     if not report.is_file():
         sys.exit(f"FAIL {report} is missing")
 
+    # Name the ECO's patches and its frozen start
+    revision = []
+    if bool(arguments.revision) != bool(arguments.frozen):
+        sys.exit("FAIL an ECO revision needs both --revision and --frozen")
+    if arguments.revision:
+        name, *patches = arguments.revision
+        if not patches:
+            sys.exit(f"FAIL revision {name} names no patch")
+        for needed in [Path(patch) for patch in patches] + [arguments.frozen]:
+            if not needed.is_file():
+                sys.exit(f"FAIL {needed} is missing")
+        revision = [f"# revision\t{name}\t" + "\t".join(f"{patch} {digest(Path(patch))}" for patch in patches),
+                    f"# frozen start\t{arguments.frozen} {digest(arguments.frozen)}"]
+
     # Hash every file but the manifest
     manifest = arguments.folder / "manifest.tsv"
     files = sorted(path for path in arguments.folder.rglob("*") if path.is_file() and path != manifest)
@@ -57,13 +73,14 @@ def main():
         sys.exit(f"FAIL {arguments.folder} holds no file")
     lines = [f"# design\t{arguments.folder.name}", f"# product\t{arguments.product}",
              f"# signoff\t{arguments.signoff[0]}\t{arguments.signoff[1]}\treport.json {digest(report)}",
-             f"# run\t{arguments.run}", f"# commit\t{commit}", f"# stamped inputs\t{record['stamped inputs']}",
+             *revision, f"# run\t{arguments.run}", f"# commit\t{commit}", f"# stamped inputs\t{record['stamped inputs']}",
              f"# stamps\t{record['stamps']}", f"# tree\t{state}", "file\tbytes\tsha256"]
     for path in files:
         print(f"hashing {path}")
         lines.append(f"{path.relative_to(arguments.folder)}\t{path.stat().st_size}\t{digest(path)}")
     manifest.write_text("\n".join(lines) + "\n")
-    print(f"{manifest}: {len(files)} files, {arguments.product}, sign-off {arguments.signoff[0]}, run {arguments.run}, "
+    started = f"revision {arguments.revision[0]} from {arguments.frozen}, " if arguments.revision else ""
+    print(f"{manifest}: {len(files)} files, {arguments.product}, sign-off {arguments.signoff[0]}, {started}run {arguments.run}, "
           f"commit {commit[:12]}, stamped inputs {record['stamped inputs']}, tree {state}")
     return 0
 
