@@ -211,7 +211,7 @@ eco-goals-broken:
 	@echo "eco-goals-broken: the check failed on a 6 ps loss, as it must"
 
 ECO_CHECKS = eco-except-check eco-scan-sim eco-standby-sim eco-reset-sim eco-flat-timing eco-slvt eco-goals eco-goals-broken \
-             eco-range-proof eco-range-proof-broken
+             eco-range-proof eco-range-proof-broken eco-cases-check eco-bench-range eco-bench-broken
 
 eco-checks: $(ECO_CHECKS)
 
