@@ -210,7 +210,7 @@ eco-goals-broken:
 	grep -q '^eco_goals: FAIL doa_engine setup' $(ECO)/eco_goals_broken.log
 	@echo "eco-goals-broken: the check failed on a 6 ps loss, as it must"
 
-ECO_CHECKS = eco-except-check eco-scan-sim eco-standby-sim eco-reset-sim eco-flat-timing eco-slvt eco-goals eco-goals-broken \
+ECO_CHECKS = eco-except-check eco-scan-sim eco-standby-sim eco-reset-sim eco-flat-timing eco-slvt \
              eco-range-proof eco-range-proof-broken eco-cases-check eco-bench-range eco-bench-broken
 
 eco-checks: $(ECO_CHECKS)

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Release run of the frozen design and its ECO revision
 # Every level is built and signed off under the release bars in this one
-# build folder. Steps that share no database run side by side; a step that
-# reads a finished database gets it with make -o, so that two makes never
-# write the same stage's stamp at once.
+# build folder. Layouts run beside a sign-off; a step that reads a finished
+# database gets it with make -o, so that two makes never write the same
+# stage's stamp at once.
 set -u
 
 build=${BUILD:-build}
@@ -36,7 +36,9 @@ release=(SIGNOFF_FLAGS=--release THREADS="$threads")
 # Build the frozen engine
 run frozen-engine make route-engine THREADS="$threads" || exit 1
 
-# Sign off the frozen engine, and build the frozen top and the ECO engine
+# Sign off the frozen engine while the frozen top and the ECO engine are laid out
+# Only one whole sign-off runs at a time: one engine run alone took 42 GB at
+# its peak.
 run signoff-engine make "${engine_done[@]}" signoff-engine "${release[@]}" &
 signoff_engine=$!
 run frozen-top make "${engine_done[@]}" final-top THREADS="$threads" &
@@ -48,23 +50,28 @@ wait $frozen_top || failures+=(frozen-top)
 wait $eco_engine || failures+=(eco-engine)
 [ ${#failures[@]} = 0 ] || { echo "stopped after: ${failures[*]}"; exit 1; }
 
-# Sign off the frozen top beside the ECO engine, then the ECO top
+# Sign off the frozen top, then the ECO engine while the ECO top is laid out
+# and the frozen design's own checks run, then the ECO top while the
+# revision's own checks run
 eco_held=(-o "$build/eco1/engine_be/final.odb" -o "$build/eco1/engine_be/final.gds" -o "$build/eco1/engine_be/doa_engine.lef"
           -o "$build/eco1/engine_be/doa_engine_ss.lib" -o "$build/eco1/engine_be/doa_engine_tt.lib"
           -o "$build/eco1/engine_be/doa_engine_ff.lib")
-run signoff-top make "${engine_done[@]}" "${top_done[@]}" signoff-top "${release[@]}" &
-signoff_top=$!
-( run signoff-engine-eco make "${engine_done[@]}" "${eco_held[@]}" signoff-engine-eco "${release[@]}" &&
-  run eco-top make "${engine_done[@]}" "${top_done[@]}" "${eco_held[@]}" eco-top THREADS="$threads" &&
-  run signoff-top-eco make "${engine_done[@]}" "${top_done[@]}" "${eco_held[@]}" signoff-top-eco "${release[@]}" ) &
-eco_levels=$!
-wait $signoff_top || failures+=(signoff-top)
-wait $eco_levels || failures+=(eco-levels)
-
-# Run every own check of both, one at a time
+eco_top_held=(-o "$build/eco1/top/final.odb" -o "$build/eco1/top/final.gds")
+run signoff-top make "${engine_done[@]}" "${top_done[@]}" signoff-top "${release[@]}" || failures+=(signoff-top)
+run signoff-engine-eco make "${engine_done[@]}" "${eco_held[@]}" signoff-engine-eco "${release[@]}" &
+signoff_engine_eco=$!
+run eco-top make "${engine_done[@]}" "${top_done[@]}" "${eco_held[@]}" eco-top THREADS="$threads" || failures+=(eco-top)
 run own-checks env CHECK_LOGS="$build/ci" TOP_NETLIST="$build/top/final.v" bash tests/ci_checks.sh \
     $(make -s print-own-checks) || failures+=(own-checks)
+wait $signoff_engine_eco || failures+=(signoff-engine-eco)
+run signoff-top-eco make "${engine_done[@]}" "${top_done[@]}" "${eco_held[@]}" "${eco_top_held[@]}" signoff-top-eco \
+    "${release[@]}" &
+signoff_top_eco=$!
 run eco-checks env CHECK_LOGS="$build/eco1/ci" bash tests/ci_checks.sh $(make -s print-eco-checks) || failures+=(eco-checks)
+wait $signoff_top_eco || failures+=(signoff-top-eco)
+
+# Compare the revision's slacks with the frozen design's
+run eco-goals make eco-goals eco-goals-broken || failures+=(eco-goals)
 
 echo
 echo "failed steps: ${failures[*]:-none}"
