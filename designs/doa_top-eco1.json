@@ -92,12 +92,12 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=config",
+      "+test=config +cases=tests/cases,tests/cases/range",
       "+test=table",
       "+test=malformed",
       "+test=early",
-      "+test=standby",
-      "+test=reset",
+      "+test=standby +cases=tests/cases,tests/cases/range",
+      "+test=reset +cases=tests/cases,tests/cases/range",
       "+test=backpressure",
       "+test=fault",
       "+test=sequence",

@@ -1,12 +1,17 @@
 # Model, cases and testbench of ECO revision 1
 # The released runs read tests/cases and must give release 1.1's results on
-# the patched RTL. The dynamic-range runs take the procedures of the released
-# runs of the same names on the folders under tests/cases/range.
+# the patched RTL. Each folder under tests/cases/range takes the procedure of
+# the released run of its name, and is streamed by that run after its own
+# folder, because sign-off's bench takes at most twelve runs.
 ECO_DESIGN := designs/doa_top-eco1.json
 ECO_BENCH := $(ECO)/bench
 ECO_RUNS := $(ECO)/runs
 ECO_RANGE_RUNS := config standby reset
 ECO_BENCH_FILES = $(shell $(PYTHON) -c 'import json; d=json.load(open("$(ECO_DESIGN)")); print(" ".join(d["files"] + [f for m in d["macros"] for f in m["model"]] + d["bench"]["files"]))')
+
+# Runs of the revision's bench, named by their tests, and the plusargs of one
+ECO_BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(p.split()[0].removeprefix("+test=") for p in json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))')
+eco_plusargs = $(shell $(PYTHON) -c 'import json; print(next(p for p in json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"] if p.split()[0] == "+test=$(1)"))')
 
 # Reference model and cases
 eco-model-test: $(ECO_SOURCE)/applied
@@ -46,25 +51,38 @@ define bench_run
 	@echo "$(2): pass"
 endef
 
-eco-bench: eco-bench-released eco-bench-range
-
-eco-bench-released: $(addprefix eco-bench-,$(BENCH_RUNS))
-
-eco-bench-range: $(addprefix eco-bench-range-,$(ECO_RANGE_RUNS))
-
-eco-bench-range-%: $(ECO_BENCH)/Vdoa_tb
-	$(call bench_run,$<,range-$*,+test=$* +cases=tests/cases/range)
+# Every run of the revision's bench, as sign-off runs it
+eco-bench: $(addprefix eco-bench-,$(ECO_BENCH_RUNS))
 
 eco-bench-%: $(ECO_BENCH)/Vdoa_tb
-	$(call bench_run,$<,$*,+test=$*)
+	$(call bench_run,$<,$*,$(call eco_plusargs,$*))
 
-# Check that a dynamic-range run fails on the released RTL, which ignores the register
-eco-bench-broken: $(BUILD)/bench/Vdoa_tb
+# Run the runs that carry a range folder and check that each streamed it
+eco-bench-range: $(addprefix eco-bench-,$(ECO_RANGE_RUNS))
+	@for run in $(ECO_RANGE_RUNS); do \
+	  grep -q "tests/cases/range/$$run done" $(ECO_RUNS)/$$run.log || { echo "eco-bench-range: $$run did not stream tests/cases/range/$$run"; exit 1; }; \
+	done
+	@echo "eco-bench-range: $(ECO_RANGE_RUNS) streamed their range folders and passed"
+
+# Build the patched testbench on the released RTL
+ECO_BROKEN_BENCH := $(ECO)/bench-released
+ECO_BROKEN_FILES = $(shell $(PYTHON) -c 'import json; d=json.load(open("design.json")); e=json.load(open("$(ECO_DESIGN)")); print(" ".join(d["files"] + [f for m in d["macros"] for f in m["model"]] + e["bench"]["files"]))')
+
+$(ECO_BROKEN_BENCH)/Vdoa_tb: $(ECO_SOURCE)/applied $(ECO_DESIGN)
+	@mkdir -p $(@D)
+	$(SIMULATOR_BUILD) $(BENCH_DEFINES) --top-module doa_tb -Mdir $(@D)/obj -o ../Vdoa_tb $(SIMULATOR_LIBRARY) $(KIT_CELL_MODELS) $(ECO_BROKEN_FILES)
+
+# Check that the folded config run fails on the released RTL, which ignores
+# the register. Its released folder must still pass there, so every mismatch
+# must name the range folder.
+eco-bench-broken: $(ECO_BROKEN_BENCH)/Vdoa_tb
 	@mkdir -p $(ECO_RUNS)
-	-$(BUILD)/bench/Vdoa_tb +test=config +cases=tests/cases/range > $(ECO_RUNS)/broken-config.log 2>&1
+	-$< $(call eco_plusargs,config) > $(ECO_RUNS)/broken-config.log 2>&1
 	! grep -q "BENCH PASS" $(ECO_RUNS)/broken-config.log
-	grep -m 5 "MISMATCH" $(ECO_RUNS)/broken-config.log
-	@echo "eco-bench-broken: the released RTL fails range/config, as it must"
+	grep -q "tests/cases/config done" $(ECO_RUNS)/broken-config.log
+	grep -m 5 "MISMATCH tests/cases/range/config" $(ECO_RUNS)/broken-config.log
+	! grep "MISMATCH" $(ECO_RUNS)/broken-config.log | grep -v "MISMATCH tests/cases/range/config"
+	@echo "eco-bench-broken: the released RTL fails range/config in the folded run, as it must"
 
 # Equivalence of the two forms of the stop rule
 RANGE_RULE := tests/range_rule/range_rule.sv
@@ -84,7 +102,7 @@ eco-range-proof-broken:
 	grep -E '^ +\\(peak|first_exponent|dynamic_range) ' $(ECO)/range_proof_broken.log
 	@echo "eco-range-proof-broken: the proof fails on the broken bound, as it must"
 
-.PHONY: eco-model-test eco-cases eco-cases-check eco-cases-check-broken eco-bench eco-bench-released eco-bench-range eco-bench-broken \
+.PHONY: eco-model-test eco-cases eco-cases-check eco-cases-check-broken eco-bench eco-bench-range eco-bench-broken \
         eco-range-proof eco-range-proof-broken
 
 # Continuous integration

@@ -162,7 +162,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  }
  
  
-@@ -683,6 +684,402 @@
+@@ -683,6 +684,423 @@
          "reset would give. seg1 follows after the wake, with its own table, and must match in full."))
  
  
@@ -336,10 +336,10 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    pairs = {}
 +    samples = {}
 +
-+    def cell(name, even, odd):
++    def cell(name, even, odd, segment=seg):
 +        samples[name] = two_level(even, odd)
 +        assert samples[name], (name, even, odd)
-+        pairs[seg.snapshot(samples[name], f"table T, E = {even}, V = {odd}")] = name
++        pairs[segment.snapshot(samples[name], f"table T, E = {even}, V = {odd}")] = name
 +
 +    # refused before any table
 +    seg.clear()
@@ -391,6 +391,14 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    seg.registers([(0x00, 0)])
 +    cell("after the clear, threshold 0", -60000, 0)
 +
++    # bound bits 30 and 31, with k = 31 at D = 6
++    seg1 = RangeSegment("range/config", 1)
++    seg1.clear()
++    seg1.registers([(0x02, T_PSF_SCALE), (0x00, 0), (0x03, 6)])
++    seg1.table(ARRAY_T)
++    cell("holds at k = 31", *find_pair(12, 2 * 4 ** 5, 2 * 4 ** 6, 1 << 31), segment=seg1)
++    cell("fires at k = 31", *find_pair(13, 2 * 4 ** 6, 4 * 4 ** 6, 1 << 30), segment=seg1)
++
 +    text = ("Dynamic-range stop at its boundaries. One segment: a snapshot with dynamic_range 6 before any table "
 +            "(refused, reason 0), then table T with threshold 0 and 16 snapshots sent while its fill runs, so "
 +            "that round robin puts the first eight and the last eight into the two halves of the engines with "
@@ -404,10 +412,30 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +            "stops a peak above the threshold, and the threshold stops one that the rule keeps. A short snapshot "
 +            "is refused with dynamic_range 4. A clear packet then lands while the cells wait, and the two cells "
 +            "after it must use dynamic_range 0, the first with the default threshold and the second after a "
-+            "write of the threshold alone, which commits the staged value that the clear restored.")
++            "write of the threshold alone, which commits the staged value that the clear restored. seg1 loads "
++            "table T again with dynamic_range 6 and sends two cells whose first target has exponent 43, so that "
++            "k = 31. A second peak of exponent 31 (the lowest bit of the bound) is kept and one of exponent 30 "
++            "stops the cell.")
 +
 +    def check(segment, model):
 +        by_name = {pairs[cell["tag"]]: cell for cell in model.cells}
++
++        # the peaks that decide each boundary cell
++        def peaks(name):
++            cell = by_name[name]
++            first = cell["targets"][0][2]
++            second = cell["stop_peak"] if len(cell["targets"]) == 1 else cell["targets"][1][2]
++            return first, second, dm.exponent(first) - dm.exponent(second)
++
++        if segment.number == 1:
++            for name, count, second_exponent in [("holds at k = 31", 2, 31), ("fires at k = 31", 1, 30)]:
++                cell = by_name[name]
++                first, second, _ = peaks(name)
++                assert (len(cell["targets"]), cell["ended"], cell["dynamic_range"]) == (count, "dynamic range", 6), \
++                    (name, cell["outcome"], cell["ended"])
++                assert (dm.exponent(first), dm.exponent(second)) == (43, second_exponent), (name, first, second)
++            return
++
 +        assert by_name["no table"]["outcome"] == "refused, table not valid" and by_name["no table"]["dynamic_range"] == 6
 +        assert by_name["malformed"]["outcome"] == "refused, malformed"
 +        assert by_name["malformed"]["dynamic_range"] == 4
@@ -430,13 +458,6 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +            cell = by_name[name]
 +            assert (len(cell["targets"]), cell["ended"], cell["dynamic_range"]) == (count, ended, dynamic_range), \
 +                (name, cell["outcome"], cell["ended"], cell["dynamic_range"])
-+
-+        # the peaks that decide each boundary cell
-+        def peaks(name):
-+            cell = by_name[name]
-+            first = cell["targets"][0][2]
-+            second = cell["stop_peak"] if len(cell["targets"]) == 1 else cell["targets"][1][2]
-+            return first, second, dm.exponent(first) - dm.exponent(second)
 +
 +        first, second, gap = peaks("fires, gap 2D + 1 above 2 x 4^D")
 +        assert gap == 11 and 2 * 4 ** 5 < first / second
@@ -465,7 +486,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +            cell = by_name[name]
 +            assert outcome_with(cell, T_ENGINE, samples[name], 4) != cell["targets"], name
 +
-+    return text, [seg], [check]
++    return text, [seg, seg1], [check]
 +
 +
 +def case_range_standby():
@@ -565,7 +586,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  CASES = {
      "workload": case_workload,
      "config": case_config,
-@@ -697,6 +1094,7 @@
+@@ -697,6 +1115,7 @@
      "pacing": case_pacing,
      "cutoff": case_cutoff,
  }
@@ -573,7 +594,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  # Output
-@@ -711,14 +1109,24 @@
+@@ -711,14 +1130,24 @@
              f"{text}; result: {cell['outcome']}")
  
  
@@ -600,7 +621,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      for segment in segments:
          model = dm.DoaModel()
          results = model.run(segment.beats)
-@@ -735,7 +1143,10 @@
+@@ -735,7 +1164,10 @@
          by_tag = {cell["tag"]: cell for cell in model.cells}
          notes.append(f"seg{segment.number}: {len(segment.beats)} ingress beats, {len(model.cells)} snapshots, "
                       f"{len(results)} result beats.")
@@ -612,7 +633,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          notes.append("")
          print(f"  {name} seg{segment.number}: {len(segment.beats)} beats in, {len(model.cells)} cells, "
                f"{len(results)} beats out")
-@@ -743,6 +1154,9 @@
+@@ -743,6 +1175,9 @@
      if name not in ("table",):
          notes.append(ARRAY_A.describe())
          notes.append("")
@@ -622,7 +643,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      with open(os.path.join(folder, "notes.txt"), "w") as handle:
          handle.write("\n".join(notes))
  
-@@ -786,9 +1200,9 @@
+@@ -786,9 +1221,9 @@
      action = parser.add_mutually_exclusive_group(required=True)
      action.add_argument("--out", help="write the cases into this folder (tests/cases)")
      action.add_argument("--check", help="regenerate into a temporary folder and compare with this one")
@@ -634,7 +655,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      if args.out:
          generate_all(args.out, names)
-@@ -802,8 +1216,11 @@
+@@ -802,8 +1237,11 @@
      try:
          generate_all(fresh, names)
          problems = compare_trees(args.check, fresh, names)
