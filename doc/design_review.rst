@@ -250,3 +250,110 @@ follow the same rule.
        read back at zero slack.
      - ``make handoff`` and ``make handoff-broken``
      - passes (run 025)
+
+Release 1.2
+-----------
+
+The functional ECO (the dynamic-range stop) was reviewed by reading before
+any of it was built, and release 1.1's hand-off and stamps after its
+release. The rows below follow the same rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E-1
+     - Evaluating the rule from the held peak's exponent put a 64-bit
+       leading-one encoder, an adder and a compare on the one-cycle decide
+       path, 150 to 250 ps at SS, with no spare cycle.
+     - high
+     - The first target's level exponent is held when the target buffer
+       stages it, and a cycle later the bound mask and the armed flag are
+       registered from ``k = e(M1) - 2D``. The decide cycle masks the held
+       peak in parallel with the threshold compare.
+     - ``make eco-range-proof`` (both forms equal for every M*, e(M1) and
+       D, with a failing off-by-one bound), the range runs with D from 1 to
+       15, the engine's sign-off slack against the 5 ps goal
+     - passes in part: the proof and the range runs pass (CI; function sign-off of both levels); the revision engine's setup is +25.0 ps against +25.1 ps (run 027 record); the release run's figure is pending
+   * - E-2
+     - A sign-off of the ECO levels alone would stand its ``[frozen]`` start
+       and its 5 ps baseline on run 024.
+     - high
+     - One run builds the frozen design and the revision in one build folder
+       and signs off all four levels (``make release-eco``). The derivative
+       keeps run 024 where every input of its sign-off is unchanged.
+     - the release run of 1.2, and the input comparison of the derivative
+     - open: release run 028 was under way at this commit
+   * - E-3
+     - Nearest-chain stitching put the new engine flops into one or two of
+       the four chains.
+     - low
+     - The new flops go to the shortest chain in turn, beside its nearest
+       flop, and the scan checks read the revision's own chains.
+     - the scan shift simulations and the chain lengths of the revision
+     - passes on run 027 (chains of 1,504, 1,504, 1,504 and 1,503 flops in the engine, 502, 501, 501 and 501 in the top; scan shift simulation of both levels); the release run's check is pending
+   * - E-4
+     - The rule's band was stated as 6D to 6D + 3 dB, and it missed the
+       cases M* = 0 and e(M1) <= 2D.
+     - low
+     - The exponent inequality with e(0) = 0 is the rule. The band in
+       powers of 4 is stated for M* >= 1, and the rule never fires where
+       e(M1) <= 2D.
+     - the range cases on both sides of 4^D and 2 x 4^D, at M* of 0 and 1
+       and with e(M1) <= 2D
+     - passes (range cases in the revision's bench and in CI)
+   * - E-5
+     - The rule's place in the loop was named by a step number of another
+       list.
+     - low
+     - The specification places it in the loop controller's decide cycle,
+       beside the threshold compare.
+     - ``doc/specification.rst`` and ``doc/engine_boundary.rst``
+     - done (read)
+   * - E-6
+     - An engine reroute taken above M6 meets the top's straps over the
+       engines.
+     - low
+     - The ECO routes on M2 to M6 in the engine and up to M7 in the top,
+       with M7 closed to signals over the engines as in the frozen routing.
+     - sign-off's routing layer limit, and the top's keep-out check
+     - passes at the engine (run 028, routing and frozen); the top's sign-off of the release run is pending
+   * - E-7
+     - Documents kept as patches would leave the committed interface
+       without register 0x03 and header bits 11:8.
+     - low
+     - The documents are edited in place and mark the register as release
+       1.2's. Only RTL, model and testbench changes are patches.
+     - ``doc/interface.rst``, ``doc/engine_boundary.rst``
+     - done (read)
+   * - E-8
+     - The flat slacks, tighter than either level's, had no goal.
+     - low
+     - Flat setup and hold are held within 5 ps of the frozen design's by
+       ``make eco-goals``, with each level's sign-off slack.
+     - ``eco-goals`` and ``eco-goals-broken`` in the release run
+     - pending: on run 027 flat setup was +17.1 ps and flat hold +3.9 ps against +17.1 ps and +4.2 ps; ``eco-goals`` of the release run is pending
+   * - R-1
+     - Each stage's stamp hashed the previous stage's DEF, so a flag that
+       only the database holds redid no later stage.
+     - medium
+     - Each layout stage is stamped on the database that it reads.
+       ``write_db`` writes the same database byte for byte.
+     - ``make stamps-broken`` (a dont_touch flag set in the placed
+       database changes the next stamp; the DEF stamp missed it)
+     - passes (``stamps-broken``; fails with the DEF stamp)
+   * - R-2
+     - The clamps open on their enable or ``scan_en``, while the UPF's
+       strategies named the enable register alone.
+     - medium
+     - Each strategy names the net on the clamp gates as built, and the
+       hand-off's UPF check fails a strategy whose signal is not on every
+       clamp gate of its engine.
+     - ``make handoff`` and ``make handoff-broken`` (case register.upf)
+     - passes on release 1.1's hand-off netlists (``handoff-upf``, ``handoff-broken`` case register.upf); the revision's hand-off is pending

@@ -342,3 +342,28 @@ is an estimate.
      - n/a
      - ``--only slack --record`` on run 024's layouts, so that the record
        holds the release's figures
+   * - 027
+     - both
+     - dynamic-range ECO on run 024's layouts
+     - a7e1b82, eccef25
+     - flow +17.0, +38.7
+     - 0
+     - flow +12.3, +1.8 (FF)
+     - 0
+     - 0
+     - 18,984 and 198,930 die
+     - the plan, the ECO stages and the first sign-off of the engine
+       revision, whose four failures (parasitics, equivalence, one hold
+       end, a port buffer) were mended before the release run
+   * - 028
+     - both, four levels
+     - release 1.2 run from a clean checkout
+     - c72185d to fd5724d
+     - +25.1 frozen engine
+     - 0
+     - +11.8 frozen engine (FF)
+     - 0
+     - 0
+     - 18,984 and 198,930 die
+     - frozen engine SIGNOFF PASS; the other three sign-offs were running
+       at this commit

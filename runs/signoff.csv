@@ -27,6 +27,20 @@ doa_engine-compact,setup_slack_ns,0.028463
 doa_engine-compact,synth_cells,44718
 doa_engine-compact,timed_endpoints,38079
 doa_engine-compact,wire_length_um,297706
+doa_engine-eco1,bench_cell_cycles,25572
+doa_engine-eco1,bench_sustained_cycles,25540
+doa_engine-eco1,cell_area_um2,7593.25
+doa_engine-eco1,core_area_um2,18682.9
+doa_engine-eco1,die_area_um2,18983.7
+doa_engine-eco1,excepted_endpoints,0
+doa_engine-eco1,exceptions,4
+doa_engine-eco1,hold_slack_ns,0.011739
+doa_engine-eco1,period_ns,0.943
+doa_engine-eco1,power_mw,86.7301
+doa_engine-eco1,setup_slack_ns,0.025009
+doa_engine-eco1,synth_cells,44282
+doa_engine-eco1,timed_endpoints,38581
+doa_engine-eco1,wire_length_um,326982
 doa_top,bench_cell_cycles,25572
 doa_top,bench_sustained_cycles,25540
 doa_top,cell_area_um2,1487.45
@@ -57,3 +71,17 @@ doa_top-compact,setup_slack_ns,0.019622
 doa_top-compact,synth_cells,5267
 doa_top-compact,timed_endpoints,14904
 doa_top-compact,wire_length_um,207865
+doa_top-eco1,bench_cell_cycles,25572
+doa_top-eco1,bench_sustained_cycles,25540
+doa_top-eco1,cell_area_um2,1482.92
+doa_top-eco1,core_area_um2,26983.1
+doa_top-eco1,die_area_um2,198930
+doa_top-eco1,excepted_endpoints,12
+doa_top-eco1,exceptions,7
+doa_top-eco1,hold_slack_ns,0.005202
+doa_top-eco1,max_delays_ns,0.943
+doa_top-eco1,period_ns,0.943
+doa_top-eco1,setup_slack_ns,0.036561
+doa_top-eco1,synth_cells,5341
+doa_top-eco1,timed_endpoints,14952
+doa_top-eco1,wire_length_um,232320
