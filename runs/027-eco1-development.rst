@@ -1,5 +1,5 @@
 Run 027: the dynamic-range ECO, first applied to run 024's layout
-================================================================
+=================================================================
 
 The ECO revision ``eco1`` was developed on the routed databases of release
 run 024 (the design of the specification at commit 5f70534), which a rebuild
