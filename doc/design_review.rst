@@ -289,7 +289,7 @@ release. The rows below follow the same rule.
        and signs off all four levels (``make release-eco``). The derivative
        keeps run 024 where every input of its sign-off is unchanged.
      - the release run of 1.2, and the input comparison of the derivative
-     - open: release run 028 was under way at this commit
+     - open: release run 028 had signed off both frozen levels and was signing off the revision's engine at this commit
    * - E-3
      - Nearest-chain stitching put the new engine flops into one or two of
        the four chains.

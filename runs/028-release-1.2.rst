@@ -36,14 +36,19 @@ Progress at this commit
      - built (8 and 13 minutes)
    * - ECO top, layout
      - built (4 minutes)
-   * - frozen top and ECO engine, sign-off
-     - running at this commit; every check that had ended had passed
+   * - frozen top, sign-off
+     - SIGNOFF PASS, setup +36.7 ps, hold +6.0 ps, record 17 of 17 (8,824 s
+       beside the ECO engine's sign-off, DRC most of it)
+   * - ECO engine, sign-off
+     - running at this commit (mutants and DRC); every check that had ended
+       had passed, ``[frozen]``, equivalence, slack, routing, LVS, bench and
+       coverage among them
    * - ECO top, sign-off; own checks; ``eco-goals``
      - not yet run
 
-The frozen engine reproduced run 024 exactly (setup +25.069 ps, hold
-+11.768 ps, die 18,984 um²), so the frozen levels of this run are the
-released ones. The revision's ECO engine database equals the one of run
+Both frozen levels reproduced run 024 exactly (engine setup +25.069 ps and
+hold +11.768 ps, top setup +36.687 ps and hold +6.035 ps), so the frozen
+levels of this run are the released ones. The revision's ECO engine database equals the one of run
 027 byte for byte (the same plan and the same DEF).
 
 What failed or went unchecked

@@ -359,11 +359,11 @@ is an estimate.
      - both, four levels
      - release 1.2 run from a clean checkout
      - c72185d to fd5724d
-     - +25.1 frozen engine
+     - +25.1, +36.7 frozen
      - 0
-     - +11.8 frozen engine (FF)
+     - +11.8, +6.0 frozen (FF)
      - 0
      - 0
      - 18,984 and 198,930 die
-     - frozen engine SIGNOFF PASS; the other three sign-offs were running
-       at this commit
+     - both frozen levels SIGNOFF PASS, equal to run 024; the revision's
+       engine was signing off at this commit, its top not yet
