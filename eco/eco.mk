@@ -154,10 +154,18 @@ signoff-engine-eco: eco-engine eco-except-check-engine
 signoff-top-eco: eco-top eco-except-check-top
 	signoff run signoff/doa_top-eco1.toml $(SIGNOFF_FLAGS) --out $(ECO_TOP_SIGNOFF)
 
+# Record the top revision's power
+# The top's power adds each engine copy's power from the engine revision's
+# sign-off run, so this row can be written only once that run has passed.
+record-top-eco-power: eco-top
+	test -s $(ECO_ENGINE_SIGNOFF)/report.json
+	signoff run signoff/doa_top-eco1.toml --only power --record -j 2 --out $(BUILD)/signoff/record-top-eco1
+	grep -q '^doa_top-eco1,power_mw,' runs/signoff.csv
+
 eco: eco-engine eco-top
 
 .PHONY: eco eco-engine eco-top eco-except eco-except-check eco-except-check-engine eco-except-check-top \
-        signoff-engine-eco signoff-top-eco
+        signoff-engine-eco signoff-top-eco record-top-eco-power
 
 # Own checks of the ECO revision
 # The same scripts as for the frozen design, on the revision's routed
