@@ -218,6 +218,33 @@ eco-goals-broken:
 	grep -q '^eco_goals: FAIL doa_engine setup' $(ECO)/eco_goals_broken.log
 	@echo "eco-goals-broken: the check failed on a 6 ps loss, as it must"
 
+# Before-and-after table of the release run, for its record in runs/
+ECO_RUN ?=
+
+eco-before-after:
+	@test -n "$(ECO_RUN)" || { echo "eco-before-after: name the run, as in make eco-before-after ECO_RUN=029"; exit 1; }
+	$(PYTHON) flow/eco/before_after.py --build $(BUILD) --run $(ECO_RUN) --out runs/$(ECO_RUN)-before-after.inc
+
+# Check that the table stops on a report that has not passed
+eco-before-after-broken:
+	rm -rf $(ECO)/before_after_broken
+	mkdir -p $(ECO)/before_after_broken/signoff/doa_engine
+	cp -r $(BUILD)/signoff/doa_top $(BUILD)/signoff/doa_engine-eco1 $(BUILD)/signoff/doa_top-eco1 \
+	  $(ECO)/before_after_broken/signoff/
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["verdict"] = "FAIL"; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(ENGINE_SIGNOFF)/report.json $(ECO)/before_after_broken/signoff/doa_engine/report.json
+	ln -s $(abspath $(TOP)) $(ECO)/before_after_broken/top
+	mkdir -p $(ECO)/before_after_broken/eco1 $(ECO)/before_after_broken/engine_be
+	ln -s $(abspath $(ECO_TOP)) $(ECO)/before_after_broken/eco1/top
+	ln -s $(abspath $(ECO_ENGINE)) $(ECO)/before_after_broken/eco1/engine_be
+	ln -s $(abspath $(ENGINE_BE))/final.v $(ECO)/before_after_broken/engine_be/final.v
+	! $(PYTHON) flow/eco/before_after.py --build $(ECO)/before_after_broken --run broken \
+	  --out $(ECO)/before_after_broken/table.inc > $(ECO)/before_after_broken/log 2>&1
+	grep -q 'before_after: FAIL, .*doa_engine/report.json says FAIL' $(ECO)/before_after_broken/log
+	@echo "eco-before-after-broken: the table stopped on a failed report, as it must"
+
+.PHONY: eco-before-after eco-before-after-broken
+
 ECO_CHECKS = eco-except-check eco-scan-sim eco-standby-sim eco-reset-sim eco-flat-timing eco-slvt \
              eco-range-proof eco-range-proof-broken eco-cases-check eco-bench-range eco-bench-broken
 
