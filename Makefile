@@ -571,11 +571,17 @@ release:
 # After a change to the project's own checks alone, each level's sign-off
 # run stands only where every input that it read equals the checkout; the
 # comparison stops the step otherwise. Every own check then runs again.
+# A stage that runs again writes a GDS whose library and cell dates are new;
+# EARLIER_ROOT names a folder that holds the earlier run's GDS files at the
+# same paths (build/...), so that those are compared without their dates.
+EARLIER_ROOT ?=
+RECHECK_EARLIER = $(if $(EARLIER_ROOT),--earlier $(EARLIER_ROOT))
+
 recheck: route-engine final-top
-	$(PYTHON) flow/checks/signoff_inputs.py --report $(ENGINE_SIGNOFF)/report.json > $(BUILD)/recheck_engine.log \
+	$(PYTHON) flow/checks/signoff_inputs.py --report $(ENGINE_SIGNOFF)/report.json $(RECHECK_EARLIER) > $(BUILD)/recheck_engine.log \
 	  || { grep -v '^same' $(BUILD)/recheck_engine.log; exit 1; }
 	grep -v '^same' $(BUILD)/recheck_engine.log
-	$(PYTHON) flow/checks/signoff_inputs.py --report $(TOP_SIGNOFF)/report.json > $(BUILD)/recheck_top.log \
+	$(PYTHON) flow/checks/signoff_inputs.py --report $(TOP_SIGNOFF)/report.json $(RECHECK_EARLIER) > $(BUILD)/recheck_top.log \
 	  || { grep -v '^same' $(BUILD)/recheck_top.log; exit 1; }
 	grep -v '^same' $(BUILD)/recheck_top.log
 	CHECK_LOGS=$(BUILD)/ci TOP_NETLIST=$(TOP)/final.v bash tests/ci_checks.sh $(OWN_CHECKS) signoff-inputs-broken

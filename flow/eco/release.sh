@@ -49,6 +49,10 @@ eco_held=(-o "$build/eco1/engine_be/final.odb" -o "$build/eco1/engine_be/final.g
           -o "$build/eco1/engine_be/doa_engine_ss.lib" -o "$build/eco1/engine_be/doa_engine_tt.lib"
           -o "$build/eco1/engine_be/doa_engine_ff.lib")
 eco_top_held=(-o "$build/eco1/top/final.odb" -o "$build/eco1/top/final.gds")
+# The ECO engine's build applied the patches. Every later make holds the
+# stamp of the patched sources, which each make would otherwise write again,
+# two at once when they run side by side.
+eco_held+=(-o "$build/eco1/source.stamp")
 run signoff-engine make "${engine_done[@]}" signoff-engine "${release[@]}" &
 signoff_engine=$!
 run signoff-engine-eco make "${engine_done[@]}" "${eco_held[@]}" signoff-engine-eco "${release[@]}" &
@@ -70,7 +74,8 @@ run signoff-top-eco make "${engine_done[@]}" "${top_done[@]}" "${eco_held[@]}" "
 signoff_top_eco=$!
 run record-top-eco-power make "${engine_done[@]}" "${top_done[@]}" "${eco_held[@]}" "${eco_top_held[@]}" \
     record-top-eco-power || failures+=(record-top-eco-power)
-run eco-checks env CHECK_LOGS="$build/eco1/ci" bash tests/ci_checks.sh $(make -s print-eco-checks) || failures+=(eco-checks)
+run eco-checks env CHECK_LOGS="$build/eco1/ci" MAKEFLAGS="-o $build/eco1/source.stamp" bash tests/ci_checks.sh \
+    $(make -s print-eco-checks) || failures+=(eco-checks)
 wait $signoff_top || failures+=(signoff-top)
 run own-checks env CHECK_LOGS="$build/ci" TOP_NETLIST="$build/top/final.v" bash tests/ci_checks.sh \
     $(make -s print-own-checks) || failures+=(own-checks)
