@@ -280,7 +280,7 @@ release. The rows below follow the same rule.
      - ``make eco-range-proof`` (both forms equal for every M*, e(M1) and
        D, with a failing off-by-one bound), the range runs with D from 1 to
        15, the engine's sign-off slack against the 5 ps goal
-     - passes in part: the proof and the range runs pass (CI; function sign-off of both levels); the revision engine's setup is +25.0 ps against +25.1 ps (run 027 record); the release run's figure is pending
+     - passes: the proof and the range runs pass (CI; sign-off of both revision levels in run 029); the revision engine's setup is +25.009 ps against the frozen engine's +25.069 ps in the same run (029)
    * - E-2
      - A sign-off of the ECO levels alone would stand its ``[frozen]`` start
        and its 5 ps baseline on run 024.
@@ -289,7 +289,7 @@ release. The rows below follow the same rule.
        and signs off all four levels (``make release-eco``). The derivative
        keeps run 024 where every input of its sign-off is unchanged.
      - the release run of 1.2, and the input comparison of the derivative
-     - open: release run 028 had signed off both frozen levels and was signing off the revision's engine at this commit
+     - passes: run 029 signed off all four levels under the release bars from one clean clone; ``make recheck VARIANT=compact`` found every input of the derivative's run 024 unchanged (GDS dates aside)
    * - E-3
      - Nearest-chain stitching put the new engine flops into one or two of
        the four chains.
@@ -297,7 +297,7 @@ release. The rows below follow the same rule.
      - The new flops go to the shortest chain in turn, beside its nearest
        flop, and the scan checks read the revision's own chains.
      - the scan shift simulations and the chain lengths of the revision
-     - passes on run 027 (chains of 1,504, 1,504, 1,504 and 1,503 flops in the engine, 502, 501, 501 and 501 in the top; scan shift simulation of both levels); the release run's check is pending
+     - passes (run 029: chains of 1,504, 1,504, 1,504 and 1,503 flops in the engine, 502, 501, 501 and 501 in the top; ``eco-scan-sim`` shifts through every chain of both levels' routed netlists)
    * - E-4
      - The rule's band was stated as 6D to 6D + 3 dB, and it missed the
        cases M* = 0 and e(M1) <= 2D.
@@ -323,7 +323,7 @@ release. The rows below follow the same rule.
      - The ECO routes on M2 to M6 in the engine and up to M7 in the top,
        with M7 closed to signals over the engines as in the frozen routing.
      - sign-off's routing layer limit, and the top's keep-out check
-     - passes at the engine (run 028, routing and frozen); the top's sign-off of the release run is pending
+     - passes (run 029: sign-off's routing and ``[frozen]`` at both levels; the ECO top's keep-out check finds no signal wire over an engine)
    * - E-7
      - Documents kept as patches would leave the committed interface
        without register 0x03 and header bits 11:8.
@@ -338,7 +338,7 @@ release. The rows below follow the same rule.
      - Flat setup and hold are held within 5 ps of the frozen design's by
        ``make eco-goals``, with each level's sign-off slack.
      - ``eco-goals`` and ``eco-goals-broken`` in the release run
-     - pending: on run 027 flat setup was +17.1 ps and flat hold +3.9 ps against +17.1 ps and +4.2 ps; ``eco-goals`` of the release run is pending
+     - passes: ``eco-goals`` in run 029 finds flat setup +16.9 ps against +17.1 ps and flat hold +3.4 ps against +4.2 ps of the frozen design of the same run, each level within 0.8 ps; ``eco-goals-broken`` fails a 6 ps loss
    * - R-1
      - Each stage's stamp hashed the previous stage's DEF, so a flag that
        only the database holds redid no later stage.
@@ -356,4 +356,4 @@ release. The rows below follow the same rule.
        hand-off's UPF check fails a strategy whose signal is not on every
        clamp gate of its engine.
      - ``make handoff`` and ``make handoff-broken`` (case register.upf)
-     - passes on release 1.1's hand-off netlists (``handoff-upf``, ``handoff-broken`` case register.upf); the revision's hand-off is pending
+     - passes on release 1.1's hand-off netlists and on the revision's (run 030: ``handoff-upf``; ``handoff-broken`` case register.upf)

@@ -577,7 +577,48 @@ differ even where the pins are the same.
 The ECO adds scan flops to both levels and spreads them over the chains, so
 the chain lengths and polarities of release 1.2 are those that the chain
 tracer gives for the ECO revision. The chain table under `Scan`_, the clock
-arrivals and the IR figures in these notes are release 1.1's.
+arrivals and the IR figures in the sections above are release 1.1's; those
+of release 1.2 that differ are these (release run 029):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - engine scan chains 0 to 3 (flops)
+     - 1,482, 1,483, 1,483 and 1,483
+     - 1,504, 1,504, 1,504 and 1,503
+   * - engine chain polarity
+     - chain 0 not inverting, 1 to 3 inverting
+     - chains 0 to 2 not inverting, 3 inverting
+   * - top scan chains 0 to 3, engines included (flops)
+     - 12,355, 12,363, 12,363 and 12,364
+     - 12,534 (8 x 1,504 + 502), 12,533 (8 x 1,504 + 501), 12,533 and
+       12,525 (8 x 1,503 + 501)
+   * - top chain polarity, input to output
+     - chains 0 to 2 inverting, 3 not inverting
+     - chain 0 not inverting, 1 to 3 inverting
+   * - engine power (mW, workload)
+     - 86.5
+     - 86.7
+   * - top power, engines included (mW)
+     - 696.2
+     - 697.7
+   * - top static drop, VDD_AE / VSS / VDD
+     - 1.42% / 1.13% / 0.39%
+     - 1.42% / 1.13% / 0.39%
+   * - engine setup / hold slack at sign-off (ps)
+     - +25.1 / +11.8
+     - +25.0 / +11.7
+   * - top setup / hold slack at sign-off (ps)
+     - +36.7 / +6.0
+     - +36.6 / +5.2
+
+The register adds no port. The engine's timing views of release 1.2 are
+written from the ECO revision's routed database, one corner a session, as
+release 1.1's were.
 
 Derivative compact
 ------------------

@@ -19,8 +19,12 @@ sign-off, and its committed form (``flow/eco/release.sh``) went on in the
 same build: the frozen top's sign-off beside the ECO engine's, four jobs
 each, then the ECO top's, with the own checks of both beside them.
 
-Progress at this commit
------------------------
+Progress when the run ended
+---------------------------
+
+The session's stop ended the run while the ECO engine's sign-off was in
+its mutants and DRC. Run 029 repeated the whole release from a new clean
+clone, and is release 1.2's release run.
 
 .. list-table::
    :header-rows: 1
@@ -40,11 +44,11 @@ Progress at this commit
      - SIGNOFF PASS, setup +36.7 ps, hold +6.0 ps, record 17 of 17 (8,824 s
        beside the ECO engine's sign-off, DRC most of it)
    * - ECO engine, sign-off
-     - running at this commit (mutants and DRC); every check that had ended
+     - ended by the stop in its mutants and DRC; every check that had ended
        had passed, ``[frozen]``, equivalence, slack, routing, LVS, bench and
        coverage among them
    * - ECO top, sign-off; own checks; ``eco-goals``
-     - not yet run
+     - not run
 
 Both frozen levels reproduced run 024 exactly (engine setup +25.069 ps and
 hold +11.768 ps, top setup +36.687 ps and hold +6.035 ps), so the frozen
@@ -54,7 +58,7 @@ levels of this run are the released ones. The revision's ECO engine database equ
 What failed or went unchecked
 -----------------------------
 
-* The revision's top has not been signed off in this run, and its
-  hand-off views have not been built.
+* The revision was not signed off in this run, and its hand-off views were
+  not built.
 * The record rows of the revision were made on run 027's build; the top's
   rows lack ``power_mw``.

@@ -365,5 +365,28 @@ is an estimate.
      - 0
      - 0
      - 18,984 and 198,930 die
-     - both frozen levels SIGNOFF PASS, equal to run 024; the revision's
-       engine was signing off at this commit, its top not yet
+     - both frozen levels SIGNOFF PASS, equal to run 024; ended by the
+       session's stop while the revision's engine was signing off
+   * - 029
+     - both, four levels
+     - release 1.2 run from a clean checkout
+     - 4a12df6
+     - +25.0, +36.6 revision; +25.1, +36.7 frozen
+     - 0
+     - +11.7, +5.2 revision; +11.8, +6.0 frozen (FF)
+     - 0
+     - 0
+     - 18,984 and 198,930 die
+     - all four levels SIGNOFF PASS under the release bars; ``eco-goals``
+       passes; own checks of both designs pass
+   * - 030
+     - both, revision ``eco1``
+     - hand-off of release 1.2
+     - @@HOC@@
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every view of the revision from run 029, read back; stamps checked

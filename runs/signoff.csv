@@ -81,6 +81,7 @@ doa_top-eco1,exceptions,7
 doa_top-eco1,hold_slack_ns,0.005202
 doa_top-eco1,max_delays_ns,0.943
 doa_top-eco1,period_ns,0.943
+doa_top-eco1,power_mw,697.7
 doa_top-eco1,setup_slack_ns,0.036561
 doa_top-eco1,synth_cells,5341
 doa_top-eco1,timed_endpoints,14952
