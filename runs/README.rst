@@ -382,7 +382,7 @@ is an estimate.
    * - 030
      - both, revision ``eco1``
      - hand-off of release 1.2
-     - @@HOC@@
+     - 1584b12
      - n/a
      - n/a
      - n/a
