@@ -245,6 +245,36 @@ eco-before-after-broken:
 
 .PHONY: eco-before-after eco-before-after-broken
 
+# Wire length of the revision by class of net, for the release run's record
+WIRE_GROWTH := $(ECO)/wire_growth
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+WIRE_GROWTH_RUN = $(PYTHON) flow/eco/wire_growth.py --lef $(TECH_LEF)
+
+eco-wire-growth:
+	@test -n "$(ECO_RUN)" || { echo "eco-wire-growth: name the run, as in make eco-wire-growth ECO_RUN=029"; exit 1; }
+	$(WIRE_GROWTH_RUN) --run $(ECO_RUN) --level engine $(ENGINE_BE)/final.def $(ECO_ENGINE)/final.def \
+	  --level top $(TOP)/final.def $(ECO_TOP)/final.def --out runs/$(ECO_RUN)-wire-growth.inc
+
+# Check that the table stops on a DEF without nets, on a wire it cannot read and on a cut file
+eco-wire-growth-broken:
+	mkdir -p $(WIRE_GROWTH)
+	rm -f $(WIRE_GROWTH)/*.inc
+	sed '/^NETS /,/^END NETS/d' $(ENGINE_BE)/final.def > $(WIRE_GROWTH)/no_nets.def
+	sed '0,/NEW M3 ( \([0-9]*\) \([0-9]*\) ) (/s//NEW M3 ( \1 \2 ) BEND (/' $(ENGINE_BE)/final.def > $(WIRE_GROWTH)/bent.def
+	head -n 1000000 $(ENGINE_BE)/final.def > $(WIRE_GROWTH)/cut.def
+	for case in no_nets bent cut; do \
+	  ! $(WIRE_GROWTH_RUN) --run broken --level engine $(WIRE_GROWTH)/$$case.def $(ECO_ENGINE)/final.def \
+	    --out $(WIRE_GROWTH)/$$case.inc > $(WIRE_GROWTH)/$$case.log 2>&1 || exit 1; \
+	  test ! -e $(WIRE_GROWTH)/$$case.inc || exit 1; \
+	  tail -1 $(WIRE_GROWTH)/$$case.log; \
+	done
+	grep -q 'wire_growth: FAIL, .*no_nets.def: no NETS section' $(WIRE_GROWTH)/no_nets.log
+	grep -q 'wire_growth: FAIL, .*bent.def: line [0-9]*: unparsed routing statement in net _000001_ at .BEND.' $(WIRE_GROWTH)/bent.log
+	grep -q 'wire_growth: FAIL, .*cut.def: the file ends inside a section' $(WIRE_GROWTH)/cut.log
+	@echo "eco-wire-growth-broken: the table stopped on each damaged DEF, as it must"
+
+.PHONY: eco-wire-growth eco-wire-growth-broken
+
 ECO_CHECKS = eco-except-check eco-scan-sim eco-standby-sim eco-reset-sim eco-flat-timing eco-slvt \
              eco-range-proof eco-range-proof-broken eco-cases-check eco-bench-range eco-bench-broken
 
