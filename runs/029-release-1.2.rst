@@ -197,6 +197,72 @@ in an engine's magnitude squarer. ``eco-goals``:
    eco_goals: pass flat   hold  frozen    +4.2 ps, ECO    +3.4 ps, change   -0.8 ps
    eco_goals: PASS, every slack within 5 ps of the frozen design
 
+Where the engine's wire length grew
+-----------------------------------
+
+The revision's engine has 14,904 um (4.8%) more signal wire than the frozen
+engine, for 606 cells added and 155 removed. ``make eco-wire-growth
+ECO_RUN=029`` (``flow/eco/wire_growth.py``) wrote the tables below from the
+frozen and revision DEFs of both levels. Each net falls into one class by its
+name and pins: new, removed, a start net whose pins changed, a start net with
+the same pins whose wires, vias or patches changed, or unchanged. A net's pin
+box is the half perimeter of the box around its pins' cells, taken at each
+cell's origin, so it is an estimate to within a cell's width.
+
+.. include:: 029-wire-growth.inc
+
+The growth is in the new nets. The 609 new nets hold 13,449 um, 90% of the
+change, and their wire is only 5% longer than their pin boxes. They are long
+because the new logic joins registers that lie far apart in the frozen
+placement, not because they detour. The dynamic-range stop drives the same
+register in all four lanes (``eco1_n133`` reaches every lane's
+``response_enable`` across 127 um). ``flow/eco/plan.py`` places a new gate
+beside the logic that it reads, so nine gates at the engine's top edge feed
+``u_target_buffer.stage_entry[55]`` to ``[63]`` near its bottom edge, each
+through a slew buffer that repair put beside the gate (``net9685`` to
+``net9693``, 91 to 103 um each). The 102 new nets longer than 50 um hold
+half of the new wire. Long nets are routed on the upper layers, so M5 and M6
+take 59% of the growth.
+
+The 382 start nets whose pins changed grew by 3,073 um, against 2,566 um of
+pin box. About 500 um of that is detour around the wires already in place,
+and the rest is the reach to the new pins. Thirty of them are clock nets,
+leaves and gated clocks that took the 84 new flops, one to four each. Their
+wire grew by 680 um, because the new flops stand away from the other sinks
+of their nets. The 155 removed cells took 1,647 um of wire with them.
+
+The router also moved neighbours. 205 start nets whose pins did not change
+have different wires, vias or patches. Their length changed by only +30 um
+(428 more vias), but they lie on every layer from M1 to M6, and 195 of them
+have a pin's cell within 5 um of a new cell. The ECO's route log shows that
+the incremental global route of the touched nets left overflow around the
+new cells and then rerouted the nets there as well. Six of these nets are clock nets
+(``clknet_5_7__f_clk``, ``clknet_leaf_156_clk`` and four gated clocks),
+whose length changed by under 0.03 um each. The specification's section
+"Release 1.2 ECO" asks that only nets whose pins changed be rerouted, and
+this run did not hold to that. The top shows the same pattern at a smaller
+scale. Its 45 new nets and 39 start nets with changed pins add 614 um, its 4
+removed nets take 64 um away, and 7 moved neighbours (one of them the clock
+net ``clknet_10_1__f_clk``) add 0.2 um.
+
+Sign-off's figures agree with the tables exactly, at both levels and on every
+layer (312,077.809 and 326,982.279 um in the engine, 231,768.786 and
+232,319.657 um in the top). Both sum the centre lines of the routed segments
+in the DEF's NETS section, without vias, patches or supply wiring. The
+``nets_rerouted`` figure (1,351 in the engine, 95 in the top) counts every
+net whose wires, vias or patches differ, new and removed nets included. It is
+the touched nets that the ECO's timing report counts (1,146 and 88), which
+are exactly the new, removed and changed-pin classes, plus the moved
+neighbours (205 and 7).
+
+For release 1.3's metal-only ECO this matters more than the length. A
+neighbour that the router moves changes the masks of its layers, and a moved
+clock net changes the arrival at sinks that were never part of the change.
+With the same routing steps no layer could be held unchanged. The metal-only
+stage must route only the nets whose pins change and hold every other net's
+wires as they are, and its table from ``make eco-wire-growth`` must show no
+net in the class "same pins, rerouted".
+
 What failed or went unchecked
 -----------------------------
 
