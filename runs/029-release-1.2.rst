@@ -275,3 +275,7 @@ What failed or went unchecked
 * Every figure that touches an SRAM rests on the macros' typical-only
   timing view and the power that ``power.macro_mw`` states, and is an
   estimate.
+* The ECO's route moved 205 engine nets and 7 top nets whose pins did not
+  change, six and one of them clock nets, although the specification
+  reroutes only nets whose pins changed. No sign-off goal bounds this, and
+  the timing goals still passed.
