@@ -277,5 +277,6 @@ What failed or went unchecked
   estimate.
 * The ECO's route moved 205 engine nets and 7 top nets whose pins did not
   change, six and one of them clock nets, although the specification
-  reroutes only nets whose pins changed. No sign-off goal bounds this, and
-  the timing goals still passed.
+  reroutes only nets whose pins changed. The ``nets_rerouted`` goal (at
+  most 2,000 in the engine and 200 in the top) bounds only the total, which
+  passed at 1,351 and 95.
