@@ -596,6 +596,7 @@ flat-timing: $(TOP)/final.odb $(ENGINE_BE)/final.odb
 .PHONY: flat-timing
 
 include eco/eco.mk
+include eco/eco2.mk
 
 # Hand-off views of both levels
 # The views are taken from the routed databases and the sign-off runs as they
