@@ -265,3 +265,5 @@ print-eco-checks:
 .PHONY: release-eco print-own-checks print-eco-checks
 
 include eco/bench.mk
+
+include eco/eco3.mk

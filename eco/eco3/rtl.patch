@@ -1,0 +1,62 @@
+diff -ruN a/rtl/engine/doa_loop_control.sv b/rtl/engine/doa_loop_control.sv
+--- a/rtl/engine/doa_loop_control.sv
++++ b/rtl/engine/doa_loop_control.sv
+@@ -348,14 +348,18 @@
+       write_end = last_target;
+       write_entry.kind = doa_pkg::RESULT_TARGET;
+       write_entry.index = count[2:0];
+-      write_entry.elevation = peak.elevation;
+-      write_entry.azimuth = peak.azimuth;
+-      write_entry.magnitude = peak.magnitude;
+     end else if (decide) begin
+       write_valid = count == 4'd0;
+       write_end = 1'b1;
+       write_entry.kind = doa_pkg::RESULT_EMPTY;
+     end
++
++    // Give the peak on an empty beat as on a target
++    if (decide) begin
++      write_entry.elevation = peak.elevation;
++      write_entry.azimuth = peak.azimuth;
++      write_entry.magnitude = peak.magnitude;
++    end
+   end
+ 
+   // Return a half once the filter has read it, or once a refused cell is answered
+diff -ruN a/rtl/top/doa_power.sv b/rtl/top/doa_power.sv
+--- a/rtl/top/doa_power.sv
++++ b/rtl/top/doa_power.sv
+@@ -21,7 +21,10 @@
+   output logic fault
+ );
+ 
+-  localparam logic [3:0] WAKE_CYCLES = 4'd15;
++  // The rail at the farthest engines settles up to 43 cycles after
++  // power-good, and an engine needs 16 reset edges on a settled rail, so the
++  // wake lasts 64 cycles.
++  localparam logic [5:0] WAKE_CYCLES = 6'd63;
+ 
+   typedef enum logic [2:0] {
+     OFF,
+@@ -39,7 +42,7 @@
+   logic seen_low;
+   logic switch_off;
+   logic acknowledge;
+-  logic [3:0] wake_count;
++  logic [5:0] wake_count;
+   logic engines_on;
+ 
+   // Synchronize power-good
+@@ -119,10 +122,10 @@
+   always_ff @(posedge clk) begin
+     if (reset) begin
+       state <= OFF;
+-      wake_count <= 4'd0;
++      wake_count <= 6'd0;
+     end else begin
+       state <= state_next;
+-      wake_count <= (state == WAKE) ? wake_count + 4'd1 : 4'd0;
++      wake_count <= (state == WAKE) ? wake_count + 6'd1 : 6'd0;
+     end
+   end
+ 
