@@ -21,13 +21,21 @@ eco-cases: $(ECO_SOURCE)/applied
 	$(PYTHON) $(ECO_SOURCE)/model/gen_cases.py --out tests/cases $(addprefix --case range/,$(ECO_RANGE_RUNS))
 
 # Check every case folder, released and new, against the patched generator
+# Release 1.3's folders are left out of a copy, since its own generator
+# checks them.
+LATER_CASE_ROOTS := wake peak peak_results
+
 eco-cases-check: $(ECO_SOURCE)/applied
-	$(PYTHON) $(ECO_SOURCE)/model/gen_cases.py --check tests/cases
+	rm -rf $(ECO)/cases
+	cp -r tests/cases $(ECO)/cases
+	rm -rf $(addprefix $(ECO)/cases/,$(LATER_CASE_ROOTS))
+	$(PYTHON) $(ECO_SOURCE)/model/gen_cases.py --check $(ECO)/cases
 
 # Check that the comparison finds a changed result and a folder it did not write
 eco-cases-check-broken: $(ECO_SOURCE)/applied
 	rm -rf $(ECO)/cases-broken
 	cp -r tests/cases $(ECO)/cases-broken
+	rm -rf $(addprefix $(ECO)/cases-broken/,$(LATER_CASE_ROOTS))
 	sed -i '1s/^./2/' $(ECO)/cases-broken/range/config/seg0.out.hex
 	mkdir -p $(ECO)/cases-broken/range/extra
 	! $(PYTHON) $(ECO_SOURCE)/model/gen_cases.py --check $(ECO)/cases-broken > $(ECO)/cases-broken.log 2>&1

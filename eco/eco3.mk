@@ -44,3 +44,49 @@ $(ECO3_SYNTH)/top/doa_top.v: $(ECO3_SYNTH)/top.stamp
 eco3-synth: $(ECO3_SYNTH)/engine/doa_engine.v $(ECO3_SYNTH)/top/doa_top.v
 
 .PHONY: eco3-synth
+
+# Reference model and cases
+# The cases of release 1.3 go into tests/cases/wake, tests/cases/peak and
+# tests/cases/peak_results. The released folders keep their files.
+ECO3_CASES := wake/sequence peak/early peak_results/config peak_results/early
+
+eco3-model-test: $(ECO3_SOURCE)/applied
+	$(PYTHON) $(ECO3_SOURCE)/model/test_model.py
+
+# Check that the new tests fail on release 1.2's model, and only they
+ECO3_NEW_TESTS := test_empty_beat_carries_the_peak test_wake_holds_64_cycles test_wake_ends_in_off_after_64_cycles \
+                  test_loss_of_power_good_in_wake_and_run test_chip_reset_in_wake
+
+eco3-model-test-broken: $(ECO3_SOURCE)/applied $(ECO_SOURCE)/applied
+	rm -rf $(ECO3)/model-broken
+	mkdir -p $(ECO3)/model-broken
+	cp $(ECO_SOURCE)/model/doa_model.py $(ECO3_SOURCE)/model/test_model.py $(ECO3)/model-broken/
+	! $(PYTHON) $(ECO3)/model-broken/test_model.py > $(ECO3)/model-broken.log 2>&1
+	for test in $(ECO3_NEW_TESTS); do grep -qx "  FAIL $$test" $(ECO3)/model-broken.log || { echo "$$test passed on release 1.2's model"; exit 1; }; done
+	test $$(grep -c '^  FAIL' $(ECO3)/model-broken.log) = $(words $(ECO3_NEW_TESTS))
+	tail -1 $(ECO3)/model-broken.log
+	@echo "eco3-model-test-broken: the $(words $(ECO3_NEW_TESTS)) new tests failed on release 1.2's model, as they must"
+
+eco3-cases: $(ECO3_SOURCE)/applied
+	$(PYTHON) $(ECO3_SOURCE)/model/gen_cases.py --out tests/cases $(addprefix --case ,$(ECO3_CASES))
+
+# Check every case folder, released and new, against the patched generator
+eco3-cases-check: $(ECO3_SOURCE)/applied
+	$(PYTHON) $(ECO3_SOURCE)/model/gen_cases.py --check tests/cases
+
+# Check that the comparison finds a changed peak, a changed wake stream and a
+# folder that it did not write
+eco3-cases-check-broken: $(ECO3_SOURCE)/applied
+	rm -rf $(ECO3)/cases-broken
+	cp -r tests/cases $(ECO3)/cases-broken
+	sed -i '1s/.$$/0/' $(ECO3)/cases-broken/peak_results/early/seg0.out.hex
+	sed -i '2s/^./1/' $(ECO3)/cases-broken/wake/sequence/seg1.in.hex
+	mkdir -p $(ECO3)/cases-broken/peak/extra
+	! $(PYTHON) $(ECO3_SOURCE)/model/gen_cases.py --check $(ECO3)/cases-broken > $(ECO3)/cases-broken.log 2>&1
+	grep "peak_results/early/seg0.out.hex differs" $(ECO3)/cases-broken.log
+	grep "wake/sequence/seg1.in.hex differs" $(ECO3)/cases-broken.log
+	grep "peak/extra in" $(ECO3)/cases-broken.log
+	@echo "eco3-cases-check-broken: the check failed on the changed copy, as it must"
+
+.PHONY: eco3-model-test eco3-model-test-broken eco3-cases eco3-cases-check eco3-cases-check-broken
+
