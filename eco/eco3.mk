@@ -90,3 +90,60 @@ eco3-cases-check-broken: $(ECO3_SOURCE)/applied
 
 .PHONY: eco3-model-test eco3-model-test-broken eco3-cases eco3-cases-check eco3-cases-check-broken
 
+# Testbench of the revision
+# Every run of the patched bench, as sign-off runs it. The runs that fold in
+# a root of release 1.3's cases stream it after their released folder.
+ECO3_DESIGN := designs/doa_top-eco3.json
+ECO3_BENCH := $(ECO3)/bench
+ECO3_RUNS := $(ECO3)/runs
+ECO3_BENCH_FILES = $(shell $(PYTHON) -c 'import json; d=json.load(open("$(ECO3_DESIGN)")); print(" ".join(d["files"] + [f for m in d["macros"] for f in m["model"]] + d["bench"]["files"]))')
+ECO3_BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(p.split()[0].removeprefix("+test=") for p in json.load(open("$(ECO3_DESIGN)"))["bench"]["plusargs"]))')
+eco3_plusargs = $(shell $(PYTHON) -c 'import json; print(next(p for p in json.load(open("$(ECO3_DESIGN)"))["bench"]["plusargs"] if p.split()[0] == "+test=$(1)"))')
+
+$(ECO3_BENCH)/Vdoa_tb: $(ECO3_SOURCE)/applied $(ECO3_DESIGN)
+	@mkdir -p $(@D)
+	$(SIMULATOR_BUILD) $(BENCH_DEFINES) --top-module doa_tb -Mdir $(@D)/obj -o ../Vdoa_tb $(SIMULATOR_LIBRARY) $(KIT_CELL_MODELS) $(ECO3_BENCH_FILES)
+
+eco3-bench: $(addprefix eco3-bench-,$(ECO3_BENCH_RUNS))
+
+# The runs keep their logs in the revision's own folder
+eco3-bench-%: ECO_RUNS = $(ECO3_RUNS)
+eco3-bench-%: $(ECO3_BENCH)/Vdoa_tb
+	$(call bench_run,$<,$*,$(call eco3_plusargs,$*))
+
+.PHONY: eco3-bench
+
+# Build the patched testbench on release 1.2's RTL
+ECO3_BROKEN_BENCH := $(ECO3)/bench-release12
+ECO3_BROKEN_FILES = $(shell $(PYTHON) -c 'import json; d=json.load(open("$(ECO_DESIGN)")); e=json.load(open("$(ECO3_DESIGN)")); print(" ".join(d["files"] + [f for m in d["macros"] for f in m["model"]] + e["bench"]["files"]))')
+
+$(ECO3_BROKEN_BENCH)/Vdoa_tb: $(ECO3_SOURCE)/applied $(ECO_SOURCE)/applied $(ECO3_DESIGN)
+	@mkdir -p $(@D)
+	$(SIMULATOR_BUILD) $(BENCH_DEFINES) --top-module doa_tb -Mdir $(@D)/obj -o ../Vdoa_tb $(SIMULATOR_LIBRARY) $(KIT_CELL_MODELS) $(ECO3_BROKEN_FILES)
+
+# Check that the new cases fail on release 1.2's RTL. Its wake of 16 cycles
+# breaks the wake rule at every power-up, so each run may show that too, but
+# every other mismatch of early must be an empty beat, and sequence must fail
+# the wake cases themselves.
+eco3-bench-broken: $(ECO3_BROKEN_BENCH)/Vdoa_tb
+	@mkdir -p $(ECO3_RUNS)
+	-$< $(call eco3_plusargs,early) > $(ECO3_RUNS)/broken-early.log 2>&1
+	! grep -q "BENCH PASS" $(ECO3_RUNS)/broken-early.log
+	grep "MISMATCH seg0 burst tag d05.*expected .* empty" $(ECO3_RUNS)/broken-early.log | head -2
+	grep "MISMATCH tests/cases/peak/early seg0 burst.*expected .* empty" $(ECO3_RUNS)/broken-early.log | head -2
+	! grep "MISMATCH" $(ECO3_RUNS)/broken-early.log | grep -v "the wake holds rst for 64" | grep -v "expected [0-9a-f]* (tag [0-9a-f]* engine 0 empty .*, got [0-9a-f]* (tag [0-9a-f]* engine [0-7] empty"
+	-$< $(call eco3_plusargs,sequence) > $(ECO3_RUNS)/broken-sequence.log 2>&1
+	! grep -q "BENCH PASS" $(ECO3_RUNS)/broken-sequence.log
+	grep "tests/cases/sequence done" $(ECO3_RUNS)/broken-sequence.log
+	grep "MISMATCH seg0: pwr_ack rose 16 cycles after the wake's first edge" $(ECO3_RUNS)/broken-sequence.log
+	grep "MISMATCH loss in wake cycle 17: pwr_ack rose in a wake that lost pwr_good" $(ECO3_RUNS)/broken-sequence.log
+	grep "MISMATCH rail off in wake cycle 40 after pwr_req fell: no fault beat" $(ECO3_RUNS)/broken-sequence.log
+	@echo "eco3-bench-broken: release 1.2's RTL fails the empty cells and the wake cases, as it must"
+
+.PHONY: eco3-bench-broken
+
+# Continuous integration
+# CI runs the bench of the newest patch set, so the revision's twelve runs and
+# its model and case checks take the place of release 1.2's.
+CI_CHECKS := $(filter-out eco-model-test eco-cases-check eco-cases-check-broken eco-bench-range eco-bench-broken,$(CI_CHECKS)) \
+             eco3-model-test eco3-model-test-broken eco3-cases-check eco3-cases-check-broken eco3-bench eco3-bench-broken
