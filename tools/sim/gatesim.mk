@@ -6,3 +6,6 @@ GATESIM_SEED ?= 1
 
 # Threads of one run, simulation and build alike
 GATESIM_THREADS = --threads $(THREADS) --build-threads $(THREADS)
+
+# Set a parameter of the top module, as in $(GATESIM_PARAMETER) NAME=VALUE
+GATESIM_PARAMETER = -G
