@@ -416,16 +416,20 @@ diff -ruN a/tb/doa_tb_power.sv b/tb/doa_tb_power.sv
    int good_low_edges = 0;
    int request_high_edges = 0;
    bit rail_seen_low = 1;
-@@ -59,6 +61,8 @@
+@@ -59,6 +61,12 @@
  
    always @(posedge clk) begin
      // follow the inputs
-+    good_high_before = '{good_high_edges, good_high_before[0], good_high_before[1], good_high_before[2]};
-+    request_high_before = '{request_high_edges, request_high_before[0]};
++    for (int i = 3; i > 0; i--) begin
++      good_high_before[i] = good_high_before[i - 1];
++    end
++    good_high_before[0] = good_high_edges;
++    request_high_before[1] = request_high_before[0];
++    request_high_before[0] = request_high_edges;
      if (pwr_good === 1'b1) begin
        good_high_edges++;
        good_low_edges = 0;
-@@ -81,7 +85,10 @@
+@@ -81,7 +89,10 @@
        reset_seen = 1;
      end
  
@@ -437,7 +441,7 @@ diff -ruN a/tb/doa_tb_power.sv b/tb/doa_tb_power.sv
      if (armed && pwr_ack === 1'b1 && ack_before !== 1'b1 && !in_reset) begin
        ack_rises++;
        ack_rise_cycle = cycle;
-@@ -92,9 +99,9 @@
+@@ -92,9 +103,9 @@
        if (!rail_seen_low) begin
          fail($sformatf("pwr_ack rose at cycle %0d on a rail not seen low since the last switch-off", cycle));
        end
