@@ -114,7 +114,8 @@ The sequencer counts these cycles of ``clk``:
    * - ``pwr_good`` through its synchronizer
      - 2
    * - ``pwr_req`` sampled high, with ``pwr_good`` seen, to ``pwr_ack`` high
-     - 16, with the engine clock running and ``rst`` held throughout
+     - 64 in release 1.3 (16 in releases 1.0 to 1.2 and the derivative),
+       with the engine clock running and ``rst`` held throughout
    * - clamps open and ``rst`` released
      - at the edge at which ``pwr_ack`` rises
    * - ``pwr_req`` sampled low to ``pwr_ack`` low
@@ -128,6 +129,11 @@ Hold ``pwr_req`` low until ``pwr_ack`` has fallen and the rail-off is
 complete. After a chip reset, also hold it low until any rail-off that was in
 progress is complete. ``pwr_good`` must stay low long enough to give two
 synchronized low samples in a row, since the block ignores a shorter low.
+
+If you lower ``pwr_req`` during a wake, the wake still runs to its end and
+``pwr_ack`` stays low. Keep VDD_AE up until the wake has ended, 64 cycles
+after the edge that took ``pwr_req``, because the block takes a rail-off
+inside the wake as a loss of ``pwr_good`` and sends a fault beat.
 
 If ``pwr_good`` is lost while the engines are on, the block closes the
 clamps, drops every cell that the engines hold, closes any burst that was cut
@@ -620,6 +626,44 @@ The register adds no port. The engine's timing views of release 1.2 are
 written from the ECO revision's routed database, one corner a session, as
 release 1.1's were.
 
+Release 1.3
+-----------
+
+Release 1.3 makes two changes to release 1.2, which software and the power
+controller see.
+
+The engines stay in wake for 64 cycles in place of 16, so ``pwr_ack`` rises
+48 cycles later after each ``pwr_req``. The rail at the engines farthest
+from the regulator settles up to 40 ns after power-good, and the longer wake
+gives every engine at least 16 reset edges on a settled rail. Both ends of
+the wake, to run and to off, come after the 64 cycles, so the rule above on
+lowering ``pwr_req`` during a wake applies to the whole 64 cycles. A loss of
+``pwr_good`` in the wake still gives a fault beat at once.
+
+An empty cell's beat (kind 1) now carries its cell's peak, which lies below
+the threshold, so that you can estimate each cell's noise floor:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - field
+     - bits
+     - empty beat of release 1.3
+   * - ``elevation``
+     - 23:22
+     - elevation bin of the cell's peak
+   * - ``azimuth``
+     - 21:15
+     - azimuth bin of the cell's peak
+   * - ``level``
+     - 14:0
+     - level of the peak's magnitude, coded as a target's level
+
+Releases 1.0 to 1.2 and the derivative leave these fields zero, so software
+that ignores them sees no change. Every other beat is as in release 1.2. The
+ports, budgets, clamps and the engine's ports and LEF pins do not change.
+
 Derivative compact
 ------------------
 
@@ -669,9 +713,10 @@ folder (``build/compact/handoff/doa_top``), since its bumps sit elsewhere on
 a narrower die. At 1.25 times the load its VDD_AE drops 1.25 x (1.30% + 0.30%) = 2.0%
 against the 3% target.
 
-The derivative keeps release 1.1's function and is not part of release 1.2.
-It does not have ``dynamic_range``, and it ignores a write to 0x03 as it
-ignores any unknown address.
+The derivative keeps release 1.1's function and is not part of releases 1.2
+and 1.3. It does not have ``dynamic_range``, and it ignores a write to 0x03 as
+it ignores any unknown address. Its wake lasts 16 cycles, and its empty beat
+carries no peak.
 
 Estimates
 ---------

@@ -268,20 +268,27 @@ Bursts never interleave.
      - target number within the cell; for a refused cell the reason
    * - ``elevation``
      - 23:22
-     - elevation bin of the target, 0 to 3
+     - elevation bin of the target, or of an empty cell's peak (release 1.3),
+       0 to 3
    * - ``azimuth``
      - 21:15
-     - azimuth bin of the target, 0 to 127
+     - azimuth bin of the target, or of an empty cell's peak (release 1.3),
+       0 to 127
    * - ``level``
      - 14:0
-     - magnitude of the target as exponent (14:9) and mantissa (8:0)
+     - magnitude of the target, or of an empty cell's peak (release 1.3), as
+       exponent (14:9) and mantissa (8:0)
 
 Fields that the table does not fill for a kind are zero.
 
 * A target beat (kind 0) is sent for each target, in the order found, with
   ``index`` counting from 0.
 * A cell whose first peak is below the threshold leaves as one empty beat
-  (kind 1).
+  (kind 1). In release 1.3 the empty beat carries the elevation, azimuth and
+  level of that peak, which is the strongest bin of the cell's spectrum, so
+  that you can follow the noise floor cell by cell. Releases 1.0, 1.1 and 1.2
+  and the derivative ``compact`` leave these fields zero. A spectrum of zeros
+  still gives bin (0, 0) and level 0, by the tie rule.
 * A refused cell leaves as one beat of kind 2, with reason 0 for a table that
   is not valid and 1 for a malformed snapshot.
 * A fault beat (kind 3) is described under power below. Its tag and engine
@@ -398,7 +405,8 @@ a rail that is already up after reset is accepted.
      - to wake when ``pwr_req`` is high and good
    * - wake
      - clock running, ``rst`` held, clamped
-     - to run after 16 cycles, or to off after 16 cycles if ``pwr_req`` has fallen
+     - to run after 64 cycles, or to off after 64 cycles if ``pwr_req`` has
+       fallen (16 cycles in releases 1.0, 1.1 and 1.2 and the derivative)
    * - run
      - running, clamps open, ``pwr_ack`` high
      - to drain when ``pwr_req`` falls; to fault on a confirmed loss of ``pwr_good``
@@ -409,6 +417,14 @@ a rail that is already up after reset is accepted.
      - clamped, reset, clock stopped
      - to off once the fault beat has been sent
 
+The wake lasts 64 cycles in release 1.3. It starts at the first rising edge
+at which the sequencer takes ``pwr_req`` high on a good rail, and ``pwr_ack``
+rises at the edge that ends it, 64 edges later, when the clamps open and
+``rst`` is released. The engine sees 64 rising edges of its clock with
+``rst`` high. ``pwr_req`` is read only at the last edge, so a wake that
+``pwr_req`` has left still runs its 64 cycles and then ends in off, with
+``pwr_ack`` low throughout.
+
 The seen-low flag is cleared when drain or wake ends in off, and set again by
 any confirmed low of ``pwr_good``. A fault therefore leaves it set, and the
 engines wake again as soon as ``pwr_good`` returns while ``pwr_req`` is high.
@@ -417,20 +433,24 @@ engines wake again as soon as ``pwr_good`` returns while ``pwr_req`` is high.
 low until ``pwr_ack`` has fallen and the rail-off is complete, and it must
 hold it low after chip reset until any rail-off in progress is complete.
 A rise of ``pwr_req`` during drain is not acted on until the sequencer is back
-in off. The channel table is not valid after every wake, so you must write it
-again before you send snapshots.
+in off. If ``pwr_req`` falls during a wake, the rail must stay up until the
+wake has ended, because a rail-off inside the wake is a loss of ``pwr_good``.
+The channel table is not valid after every wake, so you must write it again
+before you send snapshots.
 
-A confirmed loss of ``pwr_good`` in wake, run or drain is a fault. The clamps
-close, every cell held by an engine is dropped, every burst that was cut is
-closed by its generated beat, and then one fault beat leaves with ``tlast``
-set. ``pwr_ack`` falls with the fault. Beats of an open burst that left an
-engine shortly before the clamps closed can come from a failing rail. The
-clamps close at the fourth rising edge after ``pwr_good`` falls, and a beat
-taken by a station in that window can still cross the spine after a cut beat
-of a station further west has started. Target beats that leave the port in the
-twelve cycles before the first cut or fault beat must therefore not be
-trusted. A packet that is being forwarded to an engine when the fault comes
-is consumed to its end and gets no answer.
+A confirmed loss of ``pwr_good`` in wake, run or drain is a fault. A loss in
+the last three cycles of a wake is confirmed only after the wake has ended, so
+it is taken in run: ``pwr_ack`` rises at the end of the wake and falls with
+the fault. The clamps close, every cell held by an engine is dropped, every
+burst that was cut is closed by its generated beat, and then one fault beat
+leaves with ``tlast`` set. ``pwr_ack`` falls with the fault. Beats of an open
+burst that left an engine shortly before the clamps closed can come from a
+failing rail. The clamps close at the fourth rising edge after ``pwr_good``
+falls, and a beat taken by a station in that window can still cross the spine
+after a cut beat of a station further west has started. Target beats that
+leave the port in the twelve cycles before the first cut or fault beat must
+therefore not be trusted. A packet that is being forwarded to an engine when
+the fault comes is consumed to its end and gets no answer.
 
 Resets
 ------

@@ -149,6 +149,13 @@ Loop controller
    gains one load, so the running-maximum path must be timed again at the
    ECO's placement (see `Release 1.2 ECO`_).
 
+   In release 1.3 an empty cell's beat carries the elevation, azimuth and
+   level of the cell's peak, which lies below the threshold. The decide
+   cycle already drives the peak's bin and magnitude towards the target
+   buffer, which forms the level for every beat that it stages, so only the
+   condition under which those fields are written widens, from an accepted
+   peak to every decide. This is a few gates and no register.
+
 Response fill
    After every channel-table packet the engine runs an all-ones snapshot,
    scaled by the committed ``psf_scale`` in place of the calibration,
@@ -557,11 +564,12 @@ asynchronous one.
        synchronized reset, so no transfer is made at an edge at which the
        logic behind the port is in reset.
    * - ``rst``
-     - Driven only by the sequencer. It is held for 16 cycles with the
-       engine clock running before the clamps open. It clears the engine's
-       control state and its table-valid flag, and leaves the SRAMs as they
-       are: from the first clock edge in reset on, no SRAM of the engine is
-       enabled.
+     - Driven only by the sequencer. It is held for a wake of 64 cycles
+       with the engine clock running before the clamps open (16 in releases
+       1.0 to 1.2 and the derivative, see `Wake length`_). It clears the
+       engine's control state and its table-valid flag, and leaves the
+       SRAMs as they are: from the first clock edge in reset on, no SRAM of
+       the engine is enabled.
 
 The chip reset presets the sequencer's flag that records a low
 ``pwr_good``, so a rail that is already up after a reset is accepted. The
@@ -614,6 +622,27 @@ sequencer holds the engines in reset with the clock running before it opens
 the clamps. On a confirmed loss of ``pwr_good`` it closes the clamps at once,
 each station closes a burst that was cut with a generated beat, and the
 engines are reset before any restart.
+
+Wake length
+~~~~~~~~~~~
+
+The wake is as long as the rail needs. After the regulator raises
+power-good, the rail at the engines farthest from the regulator settles up to
+40 ns later, which is 43 cycles at 943 ps. An engine needs at least 16 rising
+edges in reset on a settled rail to clear its control state. Release 1.3
+holds the wake for 64 cycles, so at least 64 - 43 = 21 of its reset edges fall
+on a settled rail even if the wake starts at the edge at which power-good
+rises. In fact it starts two or three edges later, behind the synchronizer,
+which only adds margin. Releases 1.0 to 1.2 and the derivative hold the wake
+for 16 cycles, which in that case leaves no reset edge on a settled rail.
+
+The wake counter counts from 0 in the wake's first cycle, so the 64-cycle
+wake needs two more counter bits (``wake_count[5:4]``) and a terminal count
+of 63 in place of 15. Both exits of the wake, to run and to off, are taken at
+that count. A confirmed loss of ``pwr_good`` leaves the wake for fault at
+once, whatever the count. The longer wake adds 48 cycles to every power-up
+and none to a cell, so the cycle budget and ``FIGURE cell_cycles`` do not
+change.
 
 IR budget
 ~~~~~~~~~
@@ -825,7 +854,8 @@ runs of both levels to GDS and sign-off called for no change to it. From now
 on an RTL change needs a reason from a report, a design review finding or a
 failing test, named in its commit message and recorded in ``runs/``.
 Release 1.2 leaves ``rtl/`` as it is and carries its change as a patch (see
-`Release 1.2 ECO`_).
+`Release 1.2 ECO`_), and release 1.3 carries its own as a second patch set
+on top of it (see `Release 1.3 change request`_).
 
 The outlines that 54% engine utilization gives are under `Die`_: a die of
 18,984 um² for ``doa_engine`` and 198,930 um² for ``doa_top``, as
@@ -895,3 +925,56 @@ project's own checks, in one run from a clean checkout. The ``[frozen]``
 start and the 5 ps baselines are the frozen levels of that same run. The
 derivative, whose inputs the ECO does not touch, keeps its sign-off of run
 024 as long as ``make recheck`` finds all the inputs that it read unchanged.
+
+Release 1.3 change request
+--------------------------
+
+Release 1.3 makes two changes to the function of release 1.2. Both are
+absent from releases 1.0, 1.1 and 1.2 and from the derivative ``compact``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - item
+     - level
+     - change
+   * - wake hold
+     - top, ``doa_power``
+     - the engines stay in wake (clock running, ``rst`` held, clamped) for
+       64 cycles in place of 16 (see `Wake length`_)
+   * - empty-cell peak
+     - engine, ``doa_loop_control``
+     - the empty beat (kind 1) carries the elevation, azimuth and level of
+       the cell's peak, so that the tracking DSP can estimate each cell's
+       noise floor. Every other beat is unchanged.
+
+The interface document gives both at the ports. The changes are built as a
+metal-only ECO on spare cells, so the RTL change is kept to what those
+cells can hold. The top gains exactly two flops (``wake_count[5:4]``), the
+two incrementer bits that feed them and a new terminal count. The engine gains no flop, and
+only the select of the peak's fields in the loop controller changes. No
+register is renamed and nothing else is restructured.
+
+The RTL, model and testbench changes are a second set of patches in
+``eco/eco3/``, which ``make eco3-source`` applies on top of release 1.2's
+patches to a copy in ``build/eco3/src``. ``make eco3-synth`` synthesizes both
+levels of the copy into ``build/eco3/synth``, as the reference for
+equivalence (``files.synth`` of ``doa_engine-eco3`` and ``doa_top-eco3``). The
+model writes the peak into an empty beat and holds the sequencer edge by
+edge, and its tests derive the wake's exits and the last cycle of the wake
+in which a loss of ``pwr_good`` is still taken in wake (cycle 61).
+
+The patched testbench gives release 1.2's results except for the two items.
+Three of its twelve runs fold in cases of release 1.3: ``sequence`` runs the
+wake cases of ``tests/cases/wake`` (a snapshot that waits at its header
+through the wake, losses of ``pwr_good`` in wake cycles 1, 17, 60 and 63 and
+in the first cycle of run, ``pwr_req`` falling in a wake, and a chip reset in
+a wake), ``early`` runs the empty cells of ``tests/cases/peak`` at both edge
+azimuths and every elevation, with and without the dynamic-range stop, and
+``config`` and ``early`` compare the released streams with release 1.3's
+results in ``tests/cases/peak_results``. Every run checks that ``pwr_ack``
+rises only after a whole wake of 64 cycles. The four-state reset and standby
+simulations take the wake's length as a parameter, 64 in their release 1.3
+targets (``make eco3-reset-sim`` and ``eco3-standby-sim``), which count the
+engine's edges in reset and time ``pwr_ack`` to the edge.
