@@ -42,10 +42,13 @@ BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(p.split()[0].remo
 # database that it reads, not on the DEF beside it, because an ECO can change
 # a flag that only the database holds (dont_touch, a LOCKED placement).
 # write_db gives the same bytes each time that it writes the same database.
+# Each make writes its own copy of the new stamp and renames it, because
+# makes that run side by side each write the stamps of the stages that they
+# read.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ echo "$(TOOL_VERSIONS) threads=$(THREADS)"; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(notdir $@)) changed"; fi
+	@{ echo "$(TOOL_VERSIONS) threads=$(THREADS)"; sha256sum $(1); } > $@.$$$$.new && \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "inputs of $(basename $(notdir $@)) changed"; fi
 endef
 
 # Checks are never files
