@@ -173,10 +173,10 @@ equivalence-multiplier-broken: $(BUILD)/synth/engine/doa_engine.v
 
 # Early sign-off, each run in its own folder
 early-engine: $(ENGINE)/placed.odb
-	signoff run signoff/doa_engine.toml $(SIGNOFF_VARS) --early $(ENGINE)/placed.def --out $(BUILD)/signoff-early-engine
+	signoff run signoff/doa_engine.toml $(SIGNOFF_VARS) --early $(ENGINE)/placed.def -j $(THREADS) --out $(BUILD)/signoff-early-engine
 
 early-top: $(BUILD)/synth/top/doa_top.v
-	signoff run signoff/doa_top.toml $(SIGNOFF_VARS) --early $(BUILD)/synth/top/doa_top.v --out $(BUILD)/signoff-early-top
+	signoff run signoff/doa_top.toml $(SIGNOFF_VARS) --early $(BUILD)/synth/top/doa_top.v -j $(THREADS) --out $(BUILD)/signoff-early-top
 
 # Testbench in the simulator
 # The clock gate wrapper instantiates a kit cell, whose model the kit has.
@@ -208,11 +208,16 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --check tests/cases
 
 # Testbench, mutants and design checks of both levels
+# The cores are given, because sign-off takes every core of the machine
+# otherwise, and a mutant that is still undecided after a fixed time
+# survives.
 function-top:
-	signoff run signoff/doa_top.toml $(SIGNOFF_VARS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function-top
+	signoff run signoff/doa_top.toml $(SIGNOFF_VARS) --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out $(BUILD)/signoff-function-top
 
 function-engine:
-	signoff run signoff/doa_engine.toml $(SIGNOFF_VARS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function-engine
+	signoff run signoff/doa_engine.toml $(SIGNOFF_VARS) --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out $(BUILD)/signoff-function-engine
 
 # Mutants of the top that no port shows, proved equal to the design
 MUTANT_PROOFS = 24 90
@@ -259,19 +264,41 @@ slvt-synth: $(BUILD)/synth/engine/doa_engine.v $(BUILD)/synth/top/doa_top.v
 
 # Early sign-off of the engine after global placement
 early-engine-global: $(ENGINE)/global.odb
-	signoff run signoff/doa_engine.toml $(SIGNOFF_VARS) --early $(ENGINE)/global.def --out $(BUILD)/signoff-early-engine-global
+	signoff run signoff/doa_engine.toml $(SIGNOFF_VARS) --early $(ENGINE)/global.def -j $(THREADS) \
+	  --out $(BUILD)/signoff-early-engine-global
 
 # Continuous integration
-# The engine is placed globally and checked there, its netlist proved equal to
-# the RTL, and both levels' constraints are held to the limits.
-CI_CHECKS = model-test cases-check bench function-top function-engine proof-mutants proof-mutants-broken \
-            ci-engine equivalence-engine \
-            equivalence-magnitude equivalence-multiplier equivalence-magnitude-broken \
-            equivalence-multiplier-broken floorplan-rules-engine floorplan-rules-broken floorplan-rules-compact \
-            slvt-synth early-engine-global early-top
+# Both levels' bench, mutants and coverage run on the RTL. The engine is
+# placed globally and checked there, its netlist proved equal to the RTL and
+# held to the floorplan rules, and both levels' constraints are held to the
+# limits. Checks joined by + run in order in one lane, because they build
+# the same netlist and placement. The lanes take the longest checks first.
+CI_LANES = 3
+CI_ENGINE = ci-engine+equivalence-engine+floorplan-rules-engine+early-engine-global
 
-test:
-	bash tests/ci_checks.sh $(CI_CHECKS)
+# Function checks of the newest patch set, beside the default build's
+# Name its sign-off function checks of both levels and its bench checks here.
+# A target that ends in -source, such as its patched sources, is built before
+# the lanes start, because checks in several lanes read it.
+CI_NEWEST =
+
+CI_CHECKS = function-top $(filter-out %-source,$(CI_NEWEST)) $(CI_ENGINE) function-engine early-top
+
+test: $(filter %-source,$(CI_NEWEST))
+	CHECK_LOGS=$(BUILD)/ci CHECK_LANES=$(CI_LANES) bash tests/ci_checks.sh $(CI_CHECKS)
+
+# Checks beyond CI
+# Run them before a release and after a change to what they cover. The
+# released case generator does not know tests/cases/range, so the patched
+# generator checks every case folder (eco-cases-check).
+CHECKS_MORE = bench floorplan-rules-compact proof-mutants+proof-mutants-broken \
+              equivalence-magnitude+equivalence-multiplier+equivalence-magnitude-broken+equivalence-multiplier-broken+slvt-synth+floorplan-rules-broken \
+              model-test
+
+checks-more: eco-source
+	CHECK_LOGS=$(BUILD)/checks-more CHECK_LANES=$(CI_LANES) bash tests/ci_checks.sh $(CHECKS_MORE)
+
+.PHONY: checks-more
 
 clean-engine:
 	rm -rf $(ENGINE)/*.odb $(ENGINE)/*.def $(ENGINE)/*.stamp $(BUILD)/synth/engine*

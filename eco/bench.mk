@@ -105,8 +105,5 @@ eco-range-proof-broken:
 .PHONY: eco-model-test eco-cases eco-cases-check eco-cases-check-broken eco-bench eco-bench-range eco-bench-broken \
         eco-range-proof eco-range-proof-broken
 
-# Continuous integration
-# The released generator fails on tests/cases/range, which it does not know,
-# so the patched generator checks every case folder in its place.
-CI_CHECKS := $(patsubst cases-check,eco-cases-check eco-cases-check-broken,$(CI_CHECKS)) eco-model-test eco-bench-range eco-bench-broken \
-             eco-range-proof eco-range-proof-broken
+# Checks of release 1.2 beyond CI, in one lane because they read one copy
+CHECKS_MORE += eco-model-test+eco-cases-check+eco-cases-check-broken+eco-bench-range+eco-bench-broken+eco-range-proof+eco-range-proof-broken
