@@ -273,7 +273,8 @@ early-engine-global: $(ENGINE)/global.odb
 # held to the floorplan rules, and both levels' constraints are held to the
 # limits. Checks joined by + run in order in one lane, because they build
 # the same netlist and placement. The lanes take the longest checks first.
-CI_LANES = 3
+# Four lanes leave room for the newest patch set's two function checks.
+CI_LANES = 4
 CI_ENGINE = ci-engine+equivalence-engine+floorplan-rules-engine+early-engine-global
 
 # Function checks of the newest patch set, beside the default build's
@@ -291,9 +292,8 @@ test: $(filter %-source,$(CI_NEWEST))
 # Run them before a release and after a change to what they cover. The
 # released case generator does not know tests/cases/range, so the patched
 # generator checks every case folder (eco-cases-check).
-CHECKS_MORE = bench floorplan-rules-compact proof-mutants+proof-mutants-broken \
-              equivalence-magnitude+equivalence-multiplier+equivalence-magnitude-broken+equivalence-multiplier-broken+slvt-synth+floorplan-rules-broken \
-              model-test
+CHECKS_MORE = equivalence-magnitude+equivalence-multiplier+equivalence-magnitude-broken+equivalence-multiplier-broken+slvt-synth+floorplan-rules-broken \
+              $(ECO_MORE) floorplan-rules-compact bench proof-mutants+proof-mutants-broken model-test
 
 checks-more: eco-source
 	CHECK_LOGS=$(BUILD)/checks-more CHECK_LANES=$(CI_LANES) bash tests/ci_checks.sh $(CHECKS_MORE)

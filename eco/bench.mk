@@ -106,4 +106,4 @@ eco-range-proof-broken:
         eco-range-proof eco-range-proof-broken
 
 # Checks of release 1.2 beyond CI, in one lane because they read one copy
-CHECKS_MORE += eco-model-test+eco-cases-check+eco-cases-check-broken+eco-bench-range+eco-bench-broken+eco-range-proof+eco-range-proof-broken
+ECO_MORE = eco-model-test+eco-cases-check+eco-cases-check-broken+eco-bench-range+eco-bench-broken+eco-range-proof+eco-range-proof-broken
