@@ -377,13 +377,13 @@ $(TOP)/grid.odb: $(TOP)/grid.stamp
 	$(TOP_ENV) $(LAYOUT) -log $(TOP)/grid.log flow/top/grid.tcl
 	$(PYTHON) flow/bumps/bump_map.py --outline $(TOP)/outline.tsv --out $(TOP) > $(TOP)/bumps.log
 
-$(TOP)/placed.stamp: FORCE $(TOP)/grid.odb
+$(TOP)/placed.stamp: FORCE $(TOP)/grid.odb $(ENGINE_BE)/doa_engine_ss.lib
 	$(call stamp,$(TOP)/grid.odb $(ENGINE_BE)/doa_engine_ss.lib constraints/doa_top.*.sdc $(TOP_COMMON) flow/top/place.tcl flow/top/scan.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl)
 
 $(TOP)/placed.odb: $(TOP)/placed.stamp
 	$(TOP_ENV) ENGINE_LIB=$(ENGINE_BE)/doa_engine_ss.lib $(LAYOUT) -log $(TOP)/place.log flow/top/place.tcl
 
-$(TOP)/cts.stamp: FORCE $(TOP)/placed.odb
+$(TOP)/cts.stamp: FORCE $(TOP)/placed.odb $(ENGINE_BE)/doa_engine_ss.lib $(ENGINE_BE)/doa_engine_ff.lib
 	$(call stamp,$(TOP)/placed.odb $(ENGINE_BE)/doa_engine_ss.lib $(ENGINE_BE)/doa_engine_ff.lib $(TOP_COMMON) flow/top/cts.tcl)
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
@@ -402,7 +402,7 @@ $(TOP)/final.odb: $(TOP)/final.stamp
 	$(TOP_ENV) $(LAYOUT) -log $(TOP)/finish.log flow/top/finish.tcl
 	$(PYTHON) flow/top/keepout.py --def $(TOP)/final.def --lef $(ENGINE_BE)/doa_engine.lef | tee $(TOP)/keepout.log
 
-$(TOP)/gds.stamp: FORCE $(TOP)/final.odb
+$(TOP)/gds.stamp: FORCE $(TOP)/final.odb $(ENGINE_BE)/final.gds
 	$(call stamp,$(TOP)/final.def $(ENGINE_BE)/doa_engine.lef $(ENGINE_BE)/final.gds flow/top/gds.py)
 
 $(TOP)/final.gds: $(TOP)/gds.stamp
@@ -627,6 +627,7 @@ flat-timing: $(TOP)/final.odb $(ENGINE_BE)/final.odb
 
 include eco/eco.mk
 include eco/eco2.mk
+include eco/metal.mk
 
 # Hand-off views of both levels
 # The views are taken from the routed databases and the sign-off runs as they
