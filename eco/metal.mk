@@ -1,0 +1,98 @@
+# Metal-only ECO of release 1.3 (revision eco3)
+# The change request is connected on eco2's spare cells of the same build,
+# the engine first and then the top on the new engine's views. No cell is
+# added, removed, moved or resized.
+ECO3_ENGINE := $(ECO3)/engine_be
+ECO3_TOP := $(ECO3)/top
+METAL_SCRIPTS := flow/eco/metal.py flow/eco/plan.py flow/eco/netlist.py
+METAL_STAGE := flow/eco/metal.tcl flow/eco/apply.tcl flow/eco/spares.tcl tools/hooks/route_repair.tcl
+
+# Plan the engine's connections on its spares
+$(ECO3_ENGINE)/patch.stamp: FORCE $(ECO2_ENGINE)/final.odb $(ECO3_SYNTH)/engine/doa_engine.v
+	$(call stamp,$(ECO2_ENGINE)/final.v $(ECO2_ENGINE)/final.def $(ECO2_ENGINE)/spares.tcl $(ECO3_SYNTH)/engine/doa_engine.v \
+	  $(METAL_SCRIPTS))
+
+$(ECO3_ENGINE)/patch.tcl: $(ECO3_ENGINE)/patch.stamp
+	$(PYTHON) flow/eco/metal.py --start $(ECO2_ENGINE)/final.v --def $(ECO2_ENGINE)/final.def \
+	  --patched $(ECO3_SYNTH)/engine/doa_engine.v --spares $(ECO2_ENGINE)/spares.tcl \
+	  --liberty $(PLAN_LIBERTY) $(ENGINE_MACRO_LIBERTY) --cache $(ECO2)/engine_liberty.json \
+	  --out $@ --report $(ECO3_ENGINE)/patch.json > $(ECO3_ENGINE)/patch.log 2>&1 || { tail -5 $(ECO3_ENGINE)/patch.log; exit 1; }
+	tail -2 $(ECO3_ENGINE)/patch.log
+
+# Connect and route the engine's change
+ECO3_ENGINE_ENV = OUT=$(ECO3_ENGINE) START=$(ECO2_ENGINE) THREADS=$(THREADS)
+
+$(ECO3_ENGINE)/eco.stamp: FORCE $(ECO3_ENGINE)/patch.tcl
+	$(call stamp,$(ECO3_ENGINE)/patch.tcl $(ECO2_ENGINE)/final.odb $(ECO2_ENGINE)/final.spef flow/eco/metal_engine.tcl \
+	  $(METAL_STAGE) flow/engine/corners.tcl)
+
+$(ECO3_ENGINE)/eco.odb: $(ECO3_ENGINE)/eco.stamp
+	$(ECO3_ENGINE_ENV) PATCH=$(ECO3_ENGINE)/patch.tcl $(LAYOUT) -log $(ECO3_ENGINE)/metal.log flow/eco/metal_engine.tcl
+
+# Extract, stream and write the views as for the frozen engine
+# The fill is eco2's, so the fill step finds no gap.
+$(ECO3_ENGINE)/final.stamp: FORCE $(ECO3_ENGINE)/eco.odb
+	$(call stamp,$(ECO3_ENGINE)/eco.odb flow/engine/corners.tcl flow/engine/finish.tcl tools/hooks/extract.tcl constraints/doa_engine.shift.sdc)
+
+$(ECO3_ENGINE)/final.odb: $(ECO3_ENGINE)/final.stamp
+	$(ECO3_ENGINE_ENV) $(LAYOUT) -log $(ECO3_ENGINE)/final.log flow/engine/finish.tcl
+
+$(ECO3_ENGINE)/final.gds: $(ECO3_ENGINE)/final.odb flow/engine/gds.py
+	klayout -zz -r flow/engine/gds.py -rd def_file=$(ECO3_ENGINE)/final.def -rd gds_file=$@ > $(ECO3_ENGINE)/gds.log
+
+$(ECO3_ENGINE)/doa_engine_%.lib: $(ECO3_ENGINE)/final.odb flow/engine/views.tcl
+	$(ECO3_ENGINE_ENV) CORNER=$(shell echo $* | tr a-z A-Z) $(LAYOUT) -log $(ECO3_ENGINE)/views_$*.log flow/engine/views.tcl
+
+$(ECO3_ENGINE)/doa_engine.lef: $(ECO3_ENGINE)/doa_engine_tt.lib
+
+eco3-engine: $(ECO3_ENGINE)/final.gds $(addprefix $(ECO3_ENGINE)/doa_engine,.lef _ss.lib _tt.lib _ff.lib)
+
+# Plan the top's connections on its spares
+$(ECO3_TOP)/patch.stamp: FORCE $(ECO2_TOP)/final.odb $(ECO3_SYNTH)/top/doa_top.v $(ECO3_ENGINE)/doa_engine_ss.lib
+	$(call stamp,$(ECO2_TOP)/final.v $(ECO2_TOP)/final.def $(ECO2_TOP)/spares.tcl $(ECO3_SYNTH)/top/doa_top.v \
+	  $(ECO3_ENGINE)/doa_engine_ss.lib $(METAL_SCRIPTS))
+
+$(ECO3_TOP)/patch.tcl: $(ECO3_TOP)/patch.stamp
+	$(PYTHON) flow/eco/metal.py --start $(ECO2_TOP)/final.v --def $(ECO2_TOP)/final.def \
+	  --patched $(ECO3_SYNTH)/top/doa_top.v --spares $(ECO2_TOP)/spares.tcl \
+	  --liberty $(PLAN_LIBERTY) $(ECO3_ENGINE)/doa_engine_ss.lib --cache $(ECO3)/top_liberty.json \
+	  --out $@ --report $(ECO3_TOP)/patch.json > $(ECO3_TOP)/patch.log 2>&1 || { tail -5 $(ECO3_TOP)/patch.log; exit 1; }
+	tail -2 $(ECO3_TOP)/patch.log
+
+# Connect and route the top's change on the new engine's views
+ECO3_TOP_ENV = TOP_OUT=$(ECO3_TOP) START=$(ECO2_TOP) THREADS=$(THREADS) ENGINE_LEF=$(ECO3_ENGINE)/doa_engine.lef \
+               ENGINE_VIEWS=$(ECO3_ENGINE)/doa_engine
+
+$(ECO3_TOP)/eco.stamp: FORCE $(ECO3_TOP)/patch.tcl $(ECO3_ENGINE)/doa_engine.lef
+	$(call stamp,$(ECO3_TOP)/patch.tcl $(ECO2_TOP)/final.odb $(ECO2_TOP)/final.spef $(ECO3_ENGINE)/doa_engine.lef \
+	  $(ECO3_ENGINE)/doa_engine_ss.lib $(ECO3_ENGINE)/doa_engine_ff.lib flow/eco/metal_top.tcl $(METAL_STAGE) $(TOP_COMMON))
+
+$(ECO3_TOP)/route.odb: $(ECO3_TOP)/eco.stamp
+	$(ECO3_TOP_ENV) PATCH=$(ECO3_TOP)/patch.tcl $(LAYOUT) -log $(ECO3_TOP)/metal.log flow/eco/metal_top.tcl
+
+$(ECO3_TOP)/final.stamp: FORCE $(ECO3_TOP)/route.odb
+	$(call stamp,$(ECO3_TOP)/route.odb $(TOP_COMMON) flow/top/finish.tcl)
+
+$(ECO3_TOP)/final.odb: $(ECO3_TOP)/final.stamp
+	$(ECO3_TOP_ENV) $(LAYOUT) -log $(ECO3_TOP)/finish.log flow/top/finish.tcl
+	$(PYTHON) flow/top/keepout.py --def $(ECO3_TOP)/final.def --lef $(ECO3_ENGINE)/doa_engine.lef | tee $(ECO3_TOP)/keepout.log
+
+$(ECO3_TOP)/final.gds: $(ECO3_TOP)/final.odb $(ECO3_ENGINE)/final.gds flow/top/gds.py
+	klayout -zz -r flow/top/gds.py -rd def_file=$(ECO3_TOP)/final.def -rd engine_lef=$(ECO3_ENGINE)/doa_engine.lef \
+	  -rd engine_gds=$(ECO3_ENGINE)/final.gds -rd gds_file=$@ > $(ECO3_TOP)/gds.log 2>&1 || { tail -5 $(ECO3_TOP)/gds.log; exit 1; }
+
+eco3-top: $(ECO3_TOP)/final.gds
+
+eco3: eco3-engine eco3-top
+
+# Sign off the metal-only revision, the engine first
+ECO3_ENGINE_SIGNOFF := $(BUILD)/signoff/doa_engine-eco3
+ECO3_TOP_SIGNOFF := $(BUILD)/signoff/doa_top-eco3
+
+signoff-engine-eco3: eco3-engine
+	signoff run signoff/doa_engine-eco3.toml $(SIGNOFF_FLAGS) --out $(ECO3_ENGINE_SIGNOFF)
+
+signoff-top-eco3: eco3-top
+	signoff run signoff/doa_top-eco3.toml $(SIGNOFF_FLAGS) --out $(ECO3_TOP_SIGNOFF)
+
+.PHONY: eco3 eco3-engine eco3-top signoff-engine-eco3 signoff-top-eco3
