@@ -281,7 +281,7 @@ CI_ENGINE = ci-engine+equivalence-engine+floorplan-rules-engine+early-engine-glo
 # Name its sign-off function checks of both levels and its bench checks here.
 # A target that ends in -source, such as its patched sources, is built before
 # the lanes start, because checks in several lanes read it.
-CI_NEWEST =
+CI_NEWEST = eco3-source $(ECO3_CI)
 
 CI_CHECKS = function-top $(filter-out %-source,$(CI_NEWEST)) $(CI_ENGINE) function-engine early-top
 

@@ -142,8 +142,6 @@ eco3-bench-broken: $(ECO3_BROKEN_BENCH)/Vdoa_tb
 
 .PHONY: eco3-bench-broken
 
-# Continuous integration
-# CI runs the bench of the newest patch set, so the revision's twelve runs and
-# its model and case checks take the place of release 1.2's.
-CI_CHECKS := $(filter-out eco-model-test eco-cases-check eco-cases-check-broken eco-bench-range eco-bench-broken,$(CI_CHECKS)) \
-             eco3-model-test eco3-model-test-broken eco3-cases-check eco3-cases-check-broken eco3-bench eco3-bench-broken
+# Checks of the newest patch set in CI, in one lane because they read one copy
+# of the patched sources, which make test builds before the lanes start
+ECO3_CI = eco3-model-test+eco3-model-test-broken+eco3-cases-check+eco3-cases-check-broken+eco3-bench+eco3-bench-broken
