@@ -231,50 +231,59 @@ proc leaf_reach {net spare} {
 # The chain with the fewest willing spares for its need is filled first,
 # each time with the spare that has the fewest chains. A chain left short
 # takes a spare from another chain that a free spare can replace.
-proc assign_spares {choice quota} {
-  set assigned {}
+# Pick a splice for each spare flop, the most constrained spare first
+# A spare's options count only while their leaf and chain member are unused
+# and their chain still needs flops. Each pick goes to the chain with the
+# fewest willing spares for what it still needs.
+proc free_option {options used} {
+  foreach option $options {
+    lassign $option gated worst distance port previous member leaf change
+    if {![dict exists $used $leaf] && ![dict exists $used $member]} { return $option }
+  }
+  return ""
+}
+
+proc pick_splices {choice quota} {
+  set used {}
+  set picked {}
   set need $quota
   set free [dict keys $choice]
   while {[llength $free]} {
-    set best_port ""
-    set best_ratio 1e9
-    dict for {port count} $need {
+    set spare ""
+    set fewest 1e9
+    foreach name $free {
+      set count 0
+      dict for {port options} [dict get $choice $name] {
+        if {[dict get $need $port] <= 0} continue
+        foreach option $options {
+          lassign $option gated worst distance - previous member leaf change
+          if {![dict exists $used $leaf] && ![dict exists $used $member]} { incr count }
+        }
+      }
+      if {$count < $fewest} { set spare $name; set fewest $count }
+    }
+    if {$fewest == 0} { error "spare flop $spare has no free leaf left in a chain that needs a flop" }
+
+    set pick ""
+    set pick_ratio 1e9
+    dict for {port options} [dict get $choice $spare] {
+      set count [dict get $need $port]
       if {$count <= 0} continue
+      set option [free_option $options $used]
+      if {$option eq ""} continue
       set willing 0
       foreach name $free { if {[dict exists $choice $name $port]} { incr willing } }
       set ratio [expr {$willing / double($count)}]
-      if {$ratio < $best_ratio} { set best_port $port; set best_ratio $ratio }
+      if {$ratio < $pick_ratio} { set pick $option; set pick_ratio $ratio }
     }
-    if {$best_port eq ""} { error "more spare flops than the chains' quotas" }
-    set pick ""
-    foreach name $free {
-      if {![dict exists $choice $name $best_port]} continue
-      if {$pick eq "" || [dict size [dict get $choice $name]] < [dict size [dict get $choice $pick]]} { set pick $name }
-    }
-    if {$pick eq ""} {
-      # Swap: move an assigned spare here and give its place to a free one
-      foreach {name port} $assigned {
-        if {![dict exists $choice $name $best_port]} continue
-        foreach other $free {
-          if {[dict exists $choice $other $port]} {
-            dict set assigned $name $best_port
-            dict set assigned $other $port
-            set free [lsearch -all -inline -not -exact $free $other]
-            dict incr need $best_port -1
-            set pick swapped
-            break
-          }
-        }
-        if {$pick ne ""} break
-      }
-      if {$pick eq ""} { error "no spare flop can join chain $best_port" }
-      continue
-    }
-    dict set assigned $pick $best_port
-    dict incr need $best_port -1
-    set free [lsearch -all -inline -not -exact $free $pick]
+    lassign $pick gated worst distance port previous member leaf change
+    dict set used $leaf $spare
+    dict set used $member $spare
+    dict set picked $spare $pick
+    dict incr need $port -1
+    set free [lsearch -all -inline -not -exact $free $spare]
   }
-  return $assigned
+  return $picked
 }
 
 proc sinks_of {net} {
@@ -400,23 +409,11 @@ proc hang_spare_flops {radius hold_floor arrival_limit hard_limit report} {
     if {$need < 0} { error "chain $port is already longer than its share" }
     dict set quota $port $need
   }
-  set assigned [assign_spares $choice $quota]
+  set picked [pick_splices $choice $quota]
 
-  # Record the chosen splices, each leaf and flop used once
-  set used {}
-  dict for {name port} $assigned {
-    set option ""
-    foreach candidate [dict get $choice $name $port] {
-      lassign $candidate gated worst distance - previous member leaf change
-      if {![dict exists $used $leaf] && ![dict exists $used $member]} {
-        set option $candidate
-        break
-      }
-    }
-    if {$option eq ""} { error "spare flop $name has no free leaf left in chain $port" }
+  # Hang each spare on its leaf
+  dict for {name option} $picked {
     lassign $option gated worst distance port previous member leaf change
-    dict set used $leaf $name
-    dict set used $member $name
     [[$block findInst $name] findITerm CLK] connect [$block findNet $leaf]
     dict set spare_splices $name $option
     dict set lengths $port [expr {[dict get $lengths $port] + 1}]
