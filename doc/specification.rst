@@ -950,8 +950,8 @@ absent from releases 1.0, 1.1 and 1.2 and from the derivative ``compact``.
        noise floor. Every other beat is unchanged.
 
 The interface document gives both at the ports. The changes are built as a
-metal-only ECO on spare cells, so the RTL change is kept to what those
-cells can hold. The top gains exactly two flops (``wake_count[5:4]``), the
+metal-only ECO on spare cells (see `Release 1.3 spare cells`_), so the RTL
+change is kept to what those cells can hold. The top gains exactly two flops (``wake_count[5:4]``), the
 two incrementer bits that feed them and a new terminal count. The engine gains no flop, and
 only the select of the peak's fields in the loop controller changes. No
 register is renamed and nothing else is restructured.
@@ -978,3 +978,300 @@ rises only after a whole wake of 64 cycles. The four-state reset and standby
 simulations take the wake's length as a parameter, 64 in their release 1.3
 targets (``make eco3-reset-sim`` and ``eco3-standby-sim``), which count the
 engine's edges in reset and time ``pwr_ack`` to the edge.
+
+Release 1.3 spare cells
+-----------------------
+
+Release 1.2 added its cells in the base layers, because the released layout
+held no spare cells. Release 1.3 is therefore built in two steps on release
+1.2's routed databases of the same build. Revision ``eco2`` places spare
+cells on free sites of both levels and changes no function (``make eco2``).
+Revision ``eco3`` then makes the change request with connections alone, on
+those spares (``make eco3``). Release 1.3 as a whole still changes every mask
+against release 1.2, and only the step from ``eco2`` to ``eco3`` is
+metal-only.
+
+``flow/eco/spares.py`` plans each level's groups from its routed DEF and
+netlist and writes ``spares.tcl`` and ``spares.json`` into the level's folder
+under ``build/eco2``. ``flow/eco/spares_engine.tcl`` and ``spares_top.tcl``
+then place the groups, tie them, clock and stitch the spare flops, and route
+the touched nets.
+
+Group
+~~~~~
+
+Every group holds the same 21 cells, all RVT, so the spares add nothing to
+the SLVT share. Each instance is named after its group and its role, for
+example ``spare_g07_xor2``. The masters below carry the suffix
+``_ASAP7_75t_R``.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+   :widths: 22 28 8 42
+
+   * - role
+     - master
+     - cells
+     - use
+   * - ``inv0``, ``inv1``
+     - ``INVx1``
+     - 2
+     - inverter, and with the gates below AO21, OA21, OR2 and OR3
+   * - ``buf``
+     - ``BUFx2``
+     - 1
+     - buffer
+   * - ``strong``
+     - ``BUFx4``
+     - 1
+     - buffer that drives across the group's reach
+   * - ``nand2``, ``nor2``, ``and2``
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``
+     - 3
+     - two-input gates
+   * - ``and3``, ``nor3``
+     - ``AND3x1``, ``NOR3x1``
+     - 2
+     - three-input terms, such as a terminal count
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1``, ``OAI21x1``
+     - 2
+     - AND-OR and OR-AND terms
+   * - ``mux``
+     - ``AO22x1``
+     - 1
+     - 2:1 multiplexer, with an inverter on the select
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x1``, ``XNOR2x1``
+     - 2
+     - increment and compare bits
+   * - ``delay0``, ``delay1``
+     - ``HB1xp67``, ``HB3xp67``
+     - 2
+     - hold delay
+   * - ``flop0``, ``flop1``
+     - ``SDFHx1``
+     - 2
+     - scan flop, clocked and in a chain
+   * - ``tie``
+     - ``TIELOx1``
+     - 1
+     - drives every spare input of the group (net ``spare_g<NN>_low``)
+   * - ``free_low``, ``free_high``
+     - ``TIELOx1``, ``TIEHIx1``
+     - 2
+     - output open, for a later fix
+
+A group takes 9.23 um of row (2.49 um²).
+
+The mix follows release 1.2's ECO, the one fix of this design so far. Its
+cells were counted by master from the ECO cell lists and routed DEFs of
+``eco1`` in the release 1.3 build, whose cells by unit are exactly those of
+run 029 (``flow/eco/units.py``).
+
+.. list-table:: Release 1.2's added cells by function, against one group
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - function
+     - engine
+     - top
+     - group
+   * - inverter
+     - 106
+     - 9
+     - 2
+   * - buffer
+     - 80
+     - 4
+     - 2
+   * - AND2
+     - 86
+     - 0
+     - 1, and a NAND2
+   * - AO22
+     - 70
+     - 4
+     - 1
+   * - AO21
+     - 56
+     - 1
+     - 1 AOI21, 1 OAI21
+   * - 23 other functions (OA22 17, OA331 13, NOR2 12 and fewer)
+     - 124
+     - 19
+     - NOR2, AND3, NOR3, XOR2, XNOR2
+   * - scan flop (SDFH)
+     - 84
+     - 8
+     - 2
+   * - hold delay
+     - 0
+     - 0
+     - 2
+   * - total
+     - 606
+     - 45
+     - 18, and 3 tie cells
+
+Release 1.2 added about six gates for each flop (522 gates for 84 flops in
+the engine, 37 for 8 in the top), and a group holds 14 gates for two flops.
+Inverters and buffers were about a third of the gates, so a group has two of
+each, one of them strong. AND2, AO22 and AO21 came next. Each has its spare,
+the AO21 as AOI21 and OAI21, which give AO21 and OA21 with a spare inverter
+and serve the inverting forms as they are. The rarer functions (OA22, OA331
+and the others) have no spare of their own and must be built from two levels
+of the gates above. Release 1.2 used only five XOR2, but a counter or compare
+change needs them, so a group has an XOR2 and an XNOR2. A metal-only change
+cannot add a cell, so the hold repair that follows it must find delay cells
+among the spares, two in every group.
+
+Size and reach
+~~~~~~~~~~~~~~
+
+A later fix is planned at about 30 gates and 4 flops at each level, which is
+two groups. In release 1.2 the new nets held 90% of the engine's wire growth,
+and those longer than 50 um half of that, because the new logic joined
+registers that lie far apart (run 029). The groups are therefore placed by
+reach. Every register of the engine has a full group within 20 um, and every
+unit of the spine within 40 um.
+
+The wake hold of release 1.3 (see `Wake length`_) fits one group. It widens
+``wake_count`` from 4 to 6 bits and needs the two flops of
+``wake_count[5:4]``, an XOR2 and an XNOR2 for their increments, an AND2 for
+the carry into bit 5, an AND3 for the terminal count of 63 and a gate for
+each new bit that clears it outside the wake and in reset. That is eight of
+the group's 16 flops and gates, and the rest of the group can build the count
+of 15 if the start's netlist carries no net for it.
+
+In the engine the planner covers every register with groups that reach 19 um,
+1 um less than the target so that a group's cells, which land up to 6 um from
+its centre, stay within it. A reach of r covers rows best in a hexagonal
+pattern, with bands 1.5r = 28.5 um apart and groups r√3 = 33 um apart within
+a band. The 115 um core height takes about four bands and the 162 um width
+five or six groups in each, so about 20 to 24 groups. The macro columns break
+the pattern, since the registers lie in the lane gaps and along the spine
+edge. The planner takes, one at a time, the usable centre that reaches most
+registers not yet covered, and then drops any group whose registers all have
+another group within 20 um. In the release 1.3 build it places 23 groups,
+with the farthest of the 6,015 registers 19.3 um from its group (the
+planner's output, ``build/eco2/engine_be/spares.json``). That is 483 cells,
+0.9% of the engine's 52,252 placed cells (run 029), and 46 flops and 322
+gates, about ten times the planned fix, so in the engine the reach and not
+the fix sets the count.
+
+In the top the rows lie only in the spine, 684.5 um long and 39.4 um high.
+The groups stand on the spine's middle line at a pitch of at most 40 um, so
+there are 684.5 / 40 = 17.1, rounded up to 18, groups, 38.0 um apart. Every
+point of the spine then has a group within 27.4 um, and every point but the
+last 19 um at either end a second within 42.8 um, so two groups' worth of
+spares lies within about 40 um of every unit. The release 1.3 build's planner
+places these 18 groups, with the farthest of the 2,005 registers 22.3 um from
+its group (``build/eco2/top/spares.json``). That is 378 cells, 3.8% of the
+top's 10,019 placed cells (run 029). A share of the cells would have given
+seven or eight groups, one every 90 um (design review, row S-6).
+
+Placement
+~~~~~~~~~
+
+A group's centre must be at least 4 um from every macro, and in the top from
+every engine, and a window 10 um wide and 6 rows high around it must have
+free sites for the group three times over, with gaps wide enough for its two
+flops twice over. This keeps groups out of the macro halos (2.16 um beside a
+macro, 1.08 um above and below it), which hold the room for the hold buffers
+of the macro inputs, and out of the narrow rows between stacked macros. The
+top has no rows in the channels between engines, so no group stands there,
+and the channels keep their width. The groups are legalized on free sites
+with every start cell locked, and the stage fails if a cell lands more than 6
+um from its group's centre.
+
+Every spare input, the flops' ``D`` included, is tied to its group's ``tie``
+cell, and every spare output is left open, except the flops' ``QN``, which is
+a link of the scan chain. Every spare cell is marked do-not-touch, so that no
+repair removes or resizes it. Each group keeps one tie-low and one tie-high
+cell with open outputs, because a metal-only fix cannot add a tie cell.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flops are clocked and stitched at insertion, so that a metal-only
+fix changes only a flop's ``D`` and the loads of its ``QN``, and keeps full
+scan, the clock tree's sinks and every chain's length. A spare flop on a leaf
+adds a pin and a short stub to that leaf, which moves the arrival at its
+other sinks, and each new chain link is a shift hold path that no repair has
+seen. The flat hold in ``standby`` (+3.4 ps in run 029) is tighter than
+either level's own, so the flops are kept off the leaves that matter:
+
+* A flop is spliced into a chain between two consecutive flops that share
+  one leaf near it, and hangs on that leaf. Its ``SI`` takes the link that
+  fed the later flop, its ``QN`` feeds that flop's ``SI``, and its ``SE`` is
+  the later flop's.
+* A leaf is not used if any of its sinks is a register at either end of the
+  flat worst hold path of a mode, taken from ``eco1``'s flat timing at FF, or
+  a register whose hold path to or from the level's boundary has less than
+  25 ps. In the release 1.3 build the top's plan avoids
+  ``u_ingress.write_pointer`` and three registers of ``u_station1``, and the
+  engine's worst flat hold paths touch none of its registers.
+* A leaf is used only if every sink has at least 15 ps of hold slack at
+  ``D`` and ``SI``. Ungated leaves are preferred, then the leaf nearest to
+  the flop.
+* The flop's pin may move the leaf's earliest arrival (the fast corner's),
+  measured at the next flop of the chain from placement-estimated wires, by
+  under 1 ps. Where no leaf near the flop meets that, the leaf that moves
+  least is taken if it is under 4 ps, and the stage's report lists it.
+* The spares are shared out so that the chains end within one flop of each
+  other, a longer chain taking the lower share, and no leaf or chain flop
+  takes two spares.
+* In ``shift``, a spare's ``SI`` or the next flop's ``SI`` with less than
+  10 ps of hold gets an ``HB1xp67`` delay cell, named ``spare_hold<N>``. A
+  level may use at most 8. Hold repair touches nothing else.
+
+.. list-table:: Spare stage settings
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - setting
+     - engine
+     - top
+   * - register to its nearest group
+     - 20 um
+     - 40 um, groups at a pitch of at most 40 um
+   * - group centre to a macro or engine
+     - at least 4 um
+     - at least 4 um
+   * - group cell to its group's centre
+     - at most 6 um
+     - at most 6 um
+   * - chain link searched for a spare flop
+     - within 20 um
+     - within 80 um
+   * - hold slack at every sink of the flop's leaf
+     - at least 15 ps
+     - at least 15 ps
+   * - boundary registers whose leaves are avoided
+     - hold under 25 ps to a port
+     - hold under 25 ps to an engine pin
+   * - arrival change at the leaf
+     - under 1 ps, at most 4 ps
+     - under 1 ps, at most 4 ps
+   * - delay cells on the spares' scan links
+     - at most 8, at 10 ps
+     - at most 8, at 10 ps
+
+Each level's configuration of ``eco2`` (``doa_engine-eco2`` and
+``doa_top-eco2``) keeps ports, pins, pin order, outline and placement against
+``eco1`` of the same build. Its cells added are the groups and the delay
+cells (at most 491 in the engine and 386 in the top), and no start cell is
+removed, resized or moved. Each level's setup and hold and the flat slacks of
+``eco2`` must stay within 2 ps of ``eco1``'s in the same run, and those of
+``eco3`` within 5 ps, so that the two steps cannot add up to 10 ps.
+
+``eco3`` uses the spares without moving any cell. A used spare leaves its
+tie net and is wired to the logic, and a used spare flop is renamed to the
+name of its register in the patched netlist, with the same master and place.
+A start cell that the change leaves without loads has its inputs tied to the
+nearest group's ``spare_g<NN>_low`` and becomes a spare itself. The hand-off
+of ``eco3`` lists every spare of each level with its function, group, place
+and whether ``eco3`` used it (``make handoff REVISION=eco3``). The counts
+above are the planner's in the release 1.3 build, and no layout of ``eco2``
+or ``eco3`` has been signed off.
