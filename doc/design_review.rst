@@ -357,3 +357,117 @@ release. The rows below follow the same rule.
        clamp gate of its engine.
      - ``make handoff`` and ``make handoff-broken`` (case register.upf)
      - passes on release 1.1's hand-off netlists and on the revision's (run 030: ``handoff-upf``; ``handoff-broken`` case register.upf)
+
+Release 1.3
+-----------
+
+The spare cells and the metal-only ECO were reviewed by reading before any
+of them was built. The rows below follow the same rule, and none of them has
+passed yet, because no layout of ``eco2`` or ``eco3`` has been signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S-1
+     - The flat hold in ``standby`` is +3.4 ps, tighter than either level's
+       own (+5.2 and +11.7 ps, run 029). A spare flop on the leaf of one end
+       of that path adds a pin and a 10 to 20 um stub, about 1 to 2 ps at FF
+       (estimate), and every new chain link is a shift hold path that no
+       repair has seen. With no cell allowed beyond spares and ties, such a
+       violation has no legal fix.
+     - high
+     - A spare flop hangs only on a leaf whose arrival it moves by under
+       1 ps (at most 4 ps, listed) and whose sinks all have 15 ps of hold,
+       never on a leaf of the flat worst hold path's registers or of a
+       boundary register under 25 ps. It is spliced between two flops of
+       its own leaf, the chains end within one flop of each other, and at
+       most 8 named delay cells mend the spares' own links.
+     - sign-off hold of ``doa_engine-eco2`` and ``doa_top-eco2`` in every
+       mode, ``make eco2-flat-timing``, ``make eco2-scan-sim``
+     - planned
+   * - S-2
+     - ``eco2`` can cost engine setup 4.5 ps and ``eco3`` another 4.5 ps,
+       each within 5 ps of its own start, so release 1.3 ends 9 ps below
+       release 1.2. A clean build folder also holds no report of ``eco1``
+       when only ``eco2`` and ``eco3`` are signed off, so the goals fail or
+       read run 029's folder, the two-run baseline that E-2 removed.
+     - high
+     - Both revisions are held against ``eco1`` of the same run, ``eco2``
+       within 2 ps and ``eco3`` within 5 ps, at each level and flat.
+       ``eco1`` is timed in the run by sign-off's timing checks and the flat
+       timing script. ``make recheck`` reads run 029's sign-off reports as a
+       named input, and where they are gone ``eco1`` is signed off again.
+     - ``make eco2-goals`` and ``eco3-goals`` in the release run of 1.3,
+       with ``timing-engine-eco1``, ``timing-top-eco1`` and flat timing of
+       ``eco1``, and ``make recheck RECHECK_REPORTS=...``
+     - planned
+   * - S-3
+     - ``eco3``'s RTL gains ``wake_count[5:4]``, while their flops in the
+       netlist are spares with spare names. Equivalence leaves two registers
+       unpaired on each side and fails, and a rename may read as two cells
+       removed and two added under ``[frozen]``.
+     - high
+     - The stage renames each used spare flop to its register's name in the
+       patched netlist, and ``doa_top-eco3`` lists each rename in
+       ``except``, with the unchanged master and place as the reason.
+     - equivalence and ``[frozen]`` of ``doa_top-eco3``
+     - planned
+   * - S-4
+     - A loss of ``pwr_good`` in wake cycle 63 is confirmed about three
+       edges later, after the clamps have opened, so it tests run and not
+       wake.
+     - low
+     - The losses taken in wake fall in cycles 1, 17 and 60, and a loss in
+       cycle 63 or in the first cycle of run is a case of its own, taken in
+       run, as the interface states.
+     - the patched testbench's wake cases (``tests/cases/wake``)
+     - planned
+   * - S-5
+     - With the rail settling up to 50 ns (53 cycles) after power-good, a
+       64-cycle wake gives about 13 reset edges on a settled rail, against
+       the 16 that an engine needs.
+     - low
+     - The change request states the settling time as up to 40 ns (43
+       cycles) and the need as at least 16 reset edges on a settled rail,
+       which 64 cycles meet with at least 21.
+     - the specification's derivation of the wake hold, ``make
+       eco3-reset-sim eco3-standby-sim``
+     - planned
+   * - S-6
+     - Sized as a share of cells, the top's 100 spares made seven or eight
+       groups, one every 90 um of spine, while the wake fix alone needs two
+       XOR-type gates, reset gating and a three-input terminal count, about
+       eight to ten cells against about six in a group.
+     - low
+     - Groups of 21 cells are sized from the planned fix and release 1.2's
+       cells by function, 23 in the engine from a 20 um reach and 18 along
+       the spine at a pitch of at most 40 um.
+     - the spare-cell derivation in the specification, and the spares that
+       ``eco3`` uses (spare lists from ``make handoff REVISION=eco3``)
+     - planned
+   * - S-7
+     - ``eco2``'s RTL is ``eco1``'s, so its bench, mutants and coverage
+       would run again, while CI already takes 1,600 s against its 1,200 s
+       aim.
+     - low
+     - Mutants, coverage and the bench run once for each distinct RTL, and
+       CI runs them for the released default build and the newest patch set
+       only.
+     - CI's time in the README
+     - planned
+   * - S-8
+     - ``eco2`` changes the base layers after release 1.2, so "metal-only"
+       holds only against a base that was never released, and release 1.3
+       as a whole changes every mask.
+     - low
+     - The records give release 1.3's cost against release 1.2 as well as
+       ``eco3``'s against ``eco2``.
+     - the release 1.3 record
+     - planned
