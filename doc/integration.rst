@@ -132,8 +132,9 @@ synchronized low samples in a row, since the block ignores a shorter low.
 
 If you lower ``pwr_req`` during a wake, the wake still runs to its end and
 ``pwr_ack`` stays low. Keep VDD_AE up until the wake has ended, 64 cycles
-after the edge that took ``pwr_req``, because the block takes a rail-off
-inside the wake as a loss of ``pwr_good`` and sends a fault beat.
+(16 in releases 1.0 to 1.2 and the derivative) after the edge that took
+``pwr_req``, because the block takes a rail-off inside the wake as a loss of
+``pwr_good`` and sends a fault beat.
 
 If ``pwr_good`` is lost while the engines are on, the block closes the
 clamps, drops every cell that the engines hold, closes any burst that was cut
@@ -638,7 +639,9 @@ from the regulator settles up to 40 ns after power-good, and the longer wake
 gives every engine at least 16 reset edges on a settled rail. Both ends of
 the wake, to run and to off, come after the 64 cycles, so the rule above on
 lowering ``pwr_req`` during a wake applies to the whole 64 cycles. A loss of
-``pwr_good`` in the wake still gives a fault beat at once.
+``pwr_good`` in the wake still gives a fault beat at once. A loss in the last
+three cycles of the wake is confirmed in run, so ``pwr_ack`` rises at the
+end of the wake and then falls with the fault.
 
 An empty cell's beat (kind 1) now carries its cell's peak, which lies below
 the threshold, so that you can estimate each cell's noise floor:
@@ -663,6 +666,81 @@ the threshold, so that you can estimate each cell's noise floor:
 Releases 1.0 to 1.2 and the derivative leave these fields zero, so software
 that ignores them sees no change. Every other beat is as in release 1.2. The
 ports, budgets, clamps and the engine's ports and LEF pins do not change.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3's layout holds spare cells in the base layers of both levels, so
+that a later fix can be made in metal alone. They are placed by revision
+``eco2`` on release 1.2's layout, and the change request above is then made
+on them by ``eco3``, which is release 1.3. The specification derives their
+number and contents and the rules by which they were placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 44 30
+
+   * - level
+     - groups
+     - where
+     - instances
+   * - ``doa_engine``
+     - 23
+     - over the rows that hold logic, so that every register has a group
+       within 20 um, each centre at least 4 um from every macro
+     - ``spare_g00_*`` to ``spare_g22_*`` in each engine, for example
+       ``u_engine5/spare_g14_nand2`` in a flat view of the top
+   * - ``doa_top``
+     - 18
+     - on the spine's middle line (y = 141.2 um), 38.0 um apart from
+       x = 29.0 um to 675.4 um, so that every unit has a group within 40 um
+     - ``spare_g00_*`` to ``spare_g17_*``, west to east, with no prefix
+
+The group counts are the planner's in the release 1.3 build. Each group holds
+21 cells, all RVT, named ``spare_g<NN>_<role>``. The roles are ``inv0``,
+``inv1``, ``buf``, ``strong`` (``BUFx4``), ``nand2``, ``nor2``, ``and2``,
+``and3``, ``nor3``, ``aoi21``, ``oai21``, ``mux`` (``AO22x1``), ``xor2``,
+``xnor2``, ``delay0`` and ``delay1`` (hold cells), ``flop0`` and ``flop1``
+(``SDFHx1``), ``tie``, ``free_low`` and ``free_high``. The other nets and
+cells of the spare stage are named after their group as well:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - name
+     - what it is
+   * - ``spare_g<NN>_low``
+     - the group's tie net, driven by ``spare_g<NN>_tie``, on every unused
+       spare input of the group and the ``D`` of its unused flops
+   * - ``spare_g<NN>_flop<K>_scan``
+     - the spare flop's ``QN``, which feeds the next flop's ``SI`` in its
+       chain
+   * - ``spare_hold<N>``
+     - a delay cell on a spare's scan link, at most 8 at each level
+
+An unused spare has every input on its group's tie net and its output open,
+and is marked do-not-touch. ``free_low`` and ``free_high`` are tie cells
+with open outputs, for a fix that needs a constant. Every spare flop is
+clocked from a leaf of the clock tree and is a link of a scan chain, so a fix
+changes only its ``D`` and the loads of its ``QN`` (its only output, as for
+every scan flop of the design). For this reason each chain of release 1.3 is
+longer than release 1.2's by the spares spliced into it, and its polarity
+flips with each one. The chain lengths and polarities of release 1.3 are
+those that the chain tracer gives for ``eco3``.
+
+To use the spares for a fix of your own, start from ``eco3``'s databases and
+its spare-cell list from ``make handoff REVISION=eco3``, which gives every
+spare's name, function, group and place and whether ``eco3`` used it. Take
+the free spares of the group nearest the logic that the fix reads. Disconnect
+each one's inputs from ``spare_g<NN>_low`` before you wire them, and leave
+the cells where they are. A spare flop that becomes an RTL register must be
+renamed to the register's name, so that equivalence pairs them, and the
+rename must be listed as an exception of the revision's ``[frozen]`` table.
+Route only the nets whose pins change, on the level's own layers, and mend
+hold with the spare delay cells. A start cell that a fix leaves without loads
+can be tied to its nearest group's ``spare_g<NN>_low`` and becomes a spare in
+turn, which is what ``eco3`` does.
 
 Derivative compact
 ------------------
