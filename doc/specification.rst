@@ -1097,7 +1097,8 @@ run 029 (``flow/eco/units.py``).
      - 56
      - 1
      - 1 AOI21, 1 OAI21
-   * - 23 other functions (OA22 17, OA331 13, NOR2 12 and fewer)
+   * - other functions (23 in the engine, led by OA22 17, OA331 13 and
+       NOR2 12)
      - 124
      - 19
      - NOR2, AND3, NOR3, XOR2, XNOR2
@@ -1117,7 +1118,7 @@ run 029 (``flow/eco/units.py``).
 Release 1.2 added about six gates for each flop (522 gates for 84 flops in
 the engine, 37 for 8 in the top), and a group holds 14 gates for two flops.
 Inverters and buffers were about a third of the gates, so a group has two of
-each, one of them strong. AND2, AO22 and AO21 came next. Each has its spare,
+each, one buffer strong. AND2, AO22 and AO21 came next. Each has its spare,
 the AO21 as AOI21 and OAI21, which give AO21 and OA21 with a spare inverter
 and serve the inverting forms as they are. The rarer functions (OA22, OA331
 and the others) have no spare of their own and must be built from two levels
@@ -1145,20 +1146,20 @@ the group's 16 flops and gates, and the rest of the group can build the count
 of 15 if the start's netlist carries no net for it.
 
 In the engine the planner covers every register with groups that reach 19 um,
-1 um less than the target so that a group's cells, which land up to 6 um from
-its centre, stay within it. A reach of r covers rows best in a hexagonal
-pattern, with bands 1.5r = 28.5 um apart and groups r√3 = 33 um apart within
-a band. The 115 um core height takes about four bands and the 162 um width
-five or six groups in each, so about 20 to 24 groups. The macro columns break
-the pattern, since the registers lie in the lane gaps and along the spine
-edge. The planner takes, one at a time, the usable centre that reaches most
-registers not yet covered, and then drops any group whose registers all have
-another group within 20 um. In the release 1.3 build it places 23 groups,
-with the farthest of the 6,015 registers 19.3 um from its group (the
-planner's output, ``build/eco2/engine_be/spares.json``). That is 483 cells,
-0.9% of the engine's 52,252 placed cells (run 029), and 46 flops and 322
-gates, about ten times the planned fix, so in the engine the reach and not
-the fix sets the count.
+1 um less than the target, as a margin for the spread of its cells about its
+centre. A reach of r covers rows best in a hexagonal pattern, with bands 1.5r
+= 28.5 um apart and groups r√3 = 33 um apart within a band. The 115 um core
+height takes about four bands and the 162 um width five or six groups in
+each, so about 20 to 24 groups. The macro columns break the pattern, since
+the registers lie in the lane gaps and along the spine edge. The planner
+takes, one at a time, the usable centre that reaches most registers not yet
+covered, and then drops any group whose registers all have another group
+within 20 um. In the release 1.3 build it places 23 groups, with the farthest
+of the 6,015 registers 19.3 um from its group (the planner's output,
+``build/eco2/engine_be/spares.json``). That is 483 cells, 0.9% of the
+engine's 52,252 placed cells (run 029), and 46 flops and 322 gates, about ten
+times the planned fix, so in the engine the reach and not the fix sets the
+count.
 
 In the top the rows lie only in the spine, 684.5 um long and 39.4 um high.
 The groups stand on the spine's middle line at a pitch of at most 40 um, so
