@@ -1220,9 +1220,9 @@ either level's own, so the flops are kept off the leaves that matter:
   measured at the next flop of the chain from placement-estimated wires, by
   under 1 ps. Where no leaf near the flop meets that, the leaf that moves
   least is taken if it is under 4 ps, and the stage's report lists it.
-* The spares are shared out so that the chains end within one flop of each
-  other, a longer chain taking the lower share, and no leaf or chain flop
-  takes two spares.
+* The spares are divided among the chains so that the chains end within
+  one flop of each other, a longer chain taking fewer, and no leaf or chain
+  flop takes two spares.
 * In ``shift``, a spare's ``SI`` or the next flop's ``SI`` with less than
   10 ps of hold gets an ``HB1xp67`` delay cell, named ``spare_hold<N>``. A
   level may use at most 8. Hold repair touches nothing else.
