@@ -5,7 +5,33 @@
 ECO3_ENGINE := $(ECO3)/engine_be
 ECO3_TOP := $(ECO3)/top
 METAL_SCRIPTS := flow/eco/metal.py flow/eco/plan.py flow/eco/netlist.py
-METAL_STAGE := flow/eco/metal.tcl flow/eco/apply.tcl flow/eco/spares.tcl tools/hooks/route_repair.tcl
+METAL_STAGE := flow/eco/metal.tcl flow/eco/apply.tcl flow/eco/spares.tcl tools/hooks/route_repair.tcl \
+               flow/eco/hold_route.tcl flow/eco/metal_splice.tcl $(HOLD_SCRIPTS)
+HOLD_SCRIPTS := flow/eco/def_wiring.py flow/eco/special_nets.py flow/eco/splice_wires.py flow/eco/wire_compare.py
+
+# Route the touched nets with every other net held
+# The connected design $(1)/patched.def is read again with every untouched
+# net as special wiring, so the router can move none of them. The touched
+# nets' wires are then spliced into $(1)/patched.odb, and the stage fails if
+# the wiring of any other net differs from the start $(3). The result is
+# written as $(4).odb and $(4).def only once every check has passed.
+# $(1) stage folder, $(2) level, $(3) start DEF, $(4) result, $(5) highest layer,
+# $(6) environment of the level's views
+define held_route
+	$(PYTHON) flow/eco/special_nets.py hold --def $(1)/patched.def --nets $(1)/metal.nets.txt --lef $(TECH_LEF) \
+	  --out $(1)/hold.def
+	$(6) LEVEL=$(2) OUT=$(1) HELD=$(1)/hold.def $(LAYOUT) -log $(1)/hold.log flow/eco/hold_route.tcl
+	$(PYTHON) flow/eco/special_nets.py check --before $(1)/patched.def --after $(1)/hold.routed.def \
+	  --nets $(1)/metal.nets.txt --lef $(TECH_LEF)
+	$(PYTHON) flow/eco/splice_wires.py --routed $(1)/hold.routed.def --held $(1)/hold.def --nets $(1)/metal.nets.txt \
+	  --top-layer $(5) --lef $(TECH_LEF) --out $(1)/hold.wires.tcl
+	PATCHED=$(1)/patched.odb WIRES=$(1)/hold.wires.tcl DRC_REPORT=$(1)/splice.drc.rpt RESULT=$(1)/spliced \
+	  $(LAYOUT) -log $(1)/splice.log flow/eco/metal_splice.tcl
+	$(PYTHON) flow/eco/wire_compare.py --start $(3) --result $(1)/spliced.def --nets $(1)/metal.nets.txt \
+	  --routed $(1)/hold.routed.def --report $(1)/wire_compare.txt
+	mv $(1)/spliced.def $(4).def
+	mv $(1)/spliced.odb $(4).odb
+endef
 
 # Plan the engine's connections on its spares
 $(ECO3_ENGINE)/patch.stamp: FORCE $(ECO2_ENGINE)/final.odb $(ECO3_SYNTH)/engine/doa_engine.v
@@ -28,6 +54,7 @@ $(ECO3_ENGINE)/eco.stamp: FORCE $(ECO3_ENGINE)/patch.tcl
 
 $(ECO3_ENGINE)/eco.odb: $(ECO3_ENGINE)/eco.stamp
 	$(ECO3_ENGINE_ENV) PATCH=$(ECO3_ENGINE)/patch.tcl $(LAYOUT) -log $(ECO3_ENGINE)/metal.log flow/eco/metal_engine.tcl
+	$(call held_route,$(ECO3_ENGINE),engine,$(ECO2_ENGINE)/final.def,$(ECO3_ENGINE)/eco,M6,$(ECO3_ENGINE_ENV))
 
 # Extract, stream and write the views as for the frozen engine
 # The fill is eco2's, so the fill step finds no gap.
@@ -69,6 +96,7 @@ $(ECO3_TOP)/eco.stamp: FORCE $(ECO3_TOP)/patch.tcl $(ECO3_ENGINE)/doa_engine.lef
 
 $(ECO3_TOP)/route.odb: $(ECO3_TOP)/eco.stamp
 	$(ECO3_TOP_ENV) PATCH=$(ECO3_TOP)/patch.tcl $(LAYOUT) -log $(ECO3_TOP)/metal.log flow/eco/metal_top.tcl
+	$(call held_route,$(ECO3_TOP),top,$(ECO2_TOP)/final.def,$(ECO3_TOP)/route,M7,$(ECO3_TOP_ENV))
 
 $(ECO3_TOP)/final.stamp: FORCE $(ECO3_TOP)/route.odb
 	$(call stamp,$(ECO3_TOP)/route.odb $(TOP_COMMON) flow/top/finish.tcl)
@@ -95,4 +123,31 @@ signoff-engine-eco3: eco3-engine
 signoff-top-eco3: eco3-top
 	signoff run signoff/doa_top-eco3.toml $(SIGNOFF_FLAGS) --out $(ECO3_TOP_SIGNOFF)
 
-.PHONY: eco3 eco3-engine eco3-top signoff-engine-eco3 signoff-top-eco3
+# Check the held-route checks on small cases
+# A start, a result that rewires only the touched net, and a result that also
+# moves a neighbour; and a held design whose copy of a neighbour is cut short.
+HOLD_CASES := tests/cases/metal_hold
+HOLD_CHECKS := $(BUILD)/metal_hold
+
+metal-hold-check:
+	@mkdir -p $(HOLD_CHECKS)
+	$(PYTHON) flow/eco/wire_compare.py --start $(HOLD_CASES)/start.def --result $(HOLD_CASES)/result.def \
+	  --nets $(HOLD_CASES)/nets.txt
+	$(PYTHON) flow/eco/special_nets.py hold --def $(HOLD_CASES)/patched.def --nets $(HOLD_CASES)/nets.txt \
+	  --lef $(TECH_LEF) --out $(HOLD_CHECKS)/held.def
+	$(PYTHON) flow/eco/special_nets.py check --before $(HOLD_CASES)/patched.def --after $(HOLD_CHECKS)/held.def \
+	  --nets $(HOLD_CASES)/nets.txt --lef $(TECH_LEF)
+
+metal-hold-broken: metal-hold-check
+	! $(PYTHON) flow/eco/wire_compare.py --start $(HOLD_CASES)/start.def --result $(HOLD_CASES)/neighbour_moved.def \
+	  --nets $(HOLD_CASES)/nets.txt > $(HOLD_CHECKS)/wire_compare-broken.log 2>&1
+	cat $(HOLD_CHECKS)/wire_compare-broken.log
+	grep -q "net_neighbour	NETS	rewired	NOT TOUCHED" $(HOLD_CHECKS)/wire_compare-broken.log
+	sed 's/RECT M2 ( 2808 1584 ) ( 3384 1602 )/RECT M2 ( 2808 1584 ) ( 3348 1602 )/' $(HOLD_CHECKS)/held.def \
+	  > $(HOLD_CHECKS)/held-shortened.def
+	! $(PYTHON) flow/eco/special_nets.py check --before $(HOLD_CASES)/patched.def --after $(HOLD_CHECKS)/held-shortened.def \
+	  --nets $(HOLD_CASES)/nets.txt --lef $(TECH_LEF) > $(HOLD_CHECKS)/special_nets-broken.log 2>&1
+	cat $(HOLD_CHECKS)/special_nets-broken.log
+	grep -q "net_neighbour: shapes on M2 differ" $(HOLD_CHECKS)/special_nets-broken.log
+
+.PHONY: eco3 eco3-engine eco3-top signoff-engine-eco3 signoff-top-eco3 metal-hold-check metal-hold-broken

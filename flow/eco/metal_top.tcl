@@ -21,12 +21,6 @@ report_spare_timing start $report
 set block [ord::get_db_block]
 set cells_before [cell_places]
 
-# Start the incremental routes with the fill in place
-# M7 stays closed to signals over the engines, as in the start's routing.
-set_routing_layers -signal M2-M7 -clock M5-M7
-source flow/top/engine_keepout.tcl
-global_route -start_incremental
-
 # Connect the spares and free the start cells that the change leaves idle
 set eco_new {}
 set eco_touched {}
@@ -40,16 +34,8 @@ check_cells_kept $cells_before
 estimate_parasitics -placement
 report_spare_timing connected $report
 
-# Route the nets whose pins changed
+# Drop the wires of the nets whose pins changed
 drop_wires $eco_touched
-file delete $out_dir/metal.congestion.rpt
-global_route -end_incremental -congestion_report_file $out_dir/metal.congestion.rpt
-file delete $out_dir/metal.drc.rpt
-detailed_route -output_drc $out_dir/metal.drc.rpt -droute_end_iter 64 -verbose 1
-source tools/hooks/route_repair.tcl
-set left [mend_route_markers]
-puts "router markers left after the change: $left"
-check_cells_kept $cells_before
 
 # Record the nets whose pins changed and the renames
 set touched [lsort -unique $eco_touched]
@@ -61,6 +47,8 @@ set names [open $out_dir/metal.renamed.txt w]
 foreach entry $eco_renamed { puts $names [join $entry "\t"] }
 close $names
 close $report
-write_db $out_dir/route.odb
-write_def $out_dir/route.def
-puts "metal-only ECO written to $out_dir"
+
+# Write the patched design for the held route
+write_db $out_dir/patched.odb
+write_def $out_dir/patched.def
+puts "patched design written to $out_dir"
