@@ -5,9 +5,9 @@
 ECO3_ENGINE := $(ECO3)/engine_be
 ECO3_TOP := $(ECO3)/top
 METAL_SCRIPTS := flow/eco/metal.py flow/eco/plan.py flow/eco/netlist.py
+HOLD_SCRIPTS := flow/eco/def_wiring.py flow/eco/special_nets.py flow/eco/splice_wires.py flow/eco/wire_compare.py
 METAL_STAGE := flow/eco/metal.tcl flow/eco/apply.tcl flow/eco/spares.tcl tools/hooks/route_repair.tcl \
                flow/eco/hold_route.tcl flow/eco/metal_splice.tcl $(HOLD_SCRIPTS)
-HOLD_SCRIPTS := flow/eco/def_wiring.py flow/eco/special_nets.py flow/eco/splice_wires.py flow/eco/wire_compare.py
 
 # Route the touched nets with every other net held
 # The connected design $(1)/patched.def is read again with every untouched
