@@ -150,4 +150,13 @@ metal-hold-broken: metal-hold-check
 	cat $(HOLD_CHECKS)/special_nets-broken.log
 	grep -q "net_neighbour: shapes on M2 differ" $(HOLD_CHECKS)/special_nets-broken.log
 
-.PHONY: eco3 eco3-engine eco3-top signoff-engine-eco3 signoff-top-eco3 metal-hold-check metal-hold-broken
+# Check the wiring compare on the engine's own result with one neighbour moved
+metal-hold-eco3-broken: $(ECO3_ENGINE)/eco.odb
+	$(PYTHON) tests/metal_hold/move_neighbour.py --def $(ECO3_ENGINE)/eco.def --nets $(ECO3_ENGINE)/metal.nets.txt \
+	  --out $(ECO3_ENGINE)/eco-broken.def
+	! $(PYTHON) flow/eco/wire_compare.py --start $(ECO2_ENGINE)/final.def --result $(ECO3_ENGINE)/eco-broken.def \
+	  --nets $(ECO3_ENGINE)/metal.nets.txt > $(ECO3_ENGINE)/wire_compare-broken.log 2>&1
+	grep "NOT TOUCHED" $(ECO3_ENGINE)/wire_compare-broken.log
+
+.PHONY: eco3 eco3-engine eco3-top signoff-engine-eco3 signoff-top-eco3 metal-hold-check metal-hold-broken \
+        metal-hold-eco3-broken
