@@ -125,7 +125,8 @@ signoff-top-eco3: eco3-top
 
 # Check the held-route checks on small cases
 # A start, a result that rewires only the touched net, and a result that also
-# moves a neighbour; and a held design whose copy of a neighbour is cut short.
+# moves a neighbour; a held design whose copy of a neighbour is cut short; a
+# touched net above the highest layer, and one left without wire.
 HOLD_CASES := tests/cases/metal_hold
 HOLD_CHECKS := $(BUILD)/metal_hold
 
@@ -149,6 +150,16 @@ metal-hold-broken: metal-hold-check
 	  --nets $(HOLD_CASES)/nets.txt --lef $(TECH_LEF) > $(HOLD_CHECKS)/special_nets-broken.log 2>&1
 	cat $(HOLD_CHECKS)/special_nets-broken.log
 	grep -q "net_neighbour: shapes on M2 differ" $(HOLD_CHECKS)/special_nets-broken.log
+	! $(PYTHON) flow/eco/splice_wires.py --routed $(HOLD_CASES)/result.def --held $(HOLD_CASES)/start.def \
+	  --nets $(HOLD_CASES)/nets.txt --top-layer M1 --lef $(TECH_LEF) --out $(HOLD_CHECKS)/wires.tcl \
+	  > $(HOLD_CHECKS)/splice_wires-broken.log 2>&1
+	cat $(HOLD_CHECKS)/splice_wires-broken.log
+	grep -q "net_touched: wire on M2, above M1" $(HOLD_CHECKS)/splice_wires-broken.log
+	! $(PYTHON) flow/eco/splice_wires.py --routed $(HOLD_CASES)/patched.def --held $(HOLD_CASES)/start.def \
+	  --nets $(HOLD_CASES)/nets.txt --top-layer M6 --lef $(TECH_LEF) --out $(HOLD_CHECKS)/wires.tcl \
+	  > $(HOLD_CHECKS)/splice_unrouted-broken.log 2>&1
+	cat $(HOLD_CHECKS)/splice_unrouted-broken.log
+	grep -q "net_touched: 2 pins and no wire" $(HOLD_CHECKS)/splice_unrouted-broken.log
 
 # Check the wiring compare on the engine's own result with one neighbour moved
 metal-hold-eco3-broken: $(ECO3_ENGINE)/eco.odb
