@@ -130,6 +130,8 @@ signoff-top-eco3: eco3-top
 HOLD_CASES := tests/cases/metal_hold
 HOLD_CHECKS := $(BUILD)/metal_hold
 
+CHECKS_MORE += metal-hold-broken
+
 metal-hold-check:
 	@mkdir -p $(HOLD_CHECKS)
 	$(PYTHON) flow/eco/wire_compare.py --start $(HOLD_CASES)/start.def --result $(HOLD_CASES)/result.def \
