@@ -978,3 +978,43 @@ rises only after a whole wake of 64 cycles. The four-state reset and standby
 simulations take the wake's length as a parameter, 64 in their release 1.3
 targets (``make eco3-reset-sim`` and ``eco3-standby-sim``), which count the
 engine's edges in reset and time ``pwr_ack`` to the edge.
+
+Metal-only route
+~~~~~~~~~~~~~~~~
+
+In ``eco3`` only the nets whose pins changed are rerouted, and every other
+wire of the level (signal, clock and supply) keeps its exact shapes. The
+router left to itself moves neighbouring wires and clock trunks to make
+room, whatever their wire type or do-not-touch flag, so the stage routes the
+touched nets in a separate session in which no other net can move:
+
+#. The main session connects the spares, drops the touched nets' wires and
+   writes the patched design (``patched.odb``, ``patched.def``) with the
+   list of touched nets (``metal.nets.txt``).
+#. ``flow/eco/special_nets.py hold`` writes ``hold.def``, in which every
+   other net is a special net whose wiring is the exact rectangles and vias
+   of its routed wires, with their extensions, rule widths and patches.
+#. ``flow/eco/hold_route.tcl`` reads that DEF in a new session and routes
+   the touched nets globally and in detail, within M2 to M6 in the engine
+   and M2 to M7 in the top, with M7 closed over the engines. The stage
+   stops if any router marker is left.
+#. ``special_nets.py check`` compares every held net's shapes, layer by
+   layer, and its vias between the patched design and the routed one.
+#. ``flow/eco/splice_wires.py`` writes the touched nets' wires as a script,
+   and ``flow/eco/metal_splice.tcl`` encodes them into ``patched.odb``,
+   counts the rule markers of the whole layout, which must be zero, and
+   writes the result.
+#. ``flow/eco/wire_compare.py`` compares the result's DEF with the start's
+   net by net and fails if any net outside the touched list changed, or if a
+   touched net differs from the held route.
+
+The result is then renamed to ``eco.odb`` in the engine and ``route.odb``
+in the top, which the finishing steps read as before. ``make
+metal-hold-broken`` shows each check failing on a small bad case in
+``tests/cases/metal_hold``, and ``make metal-hold-eco3-broken`` shows the
+wiring compare failing on the engine's own result with one neighbour moved.
+
+The held nets lose their nondefault rule in the routing session, so a
+touched net may come closer to a clock net than its doubled spacing allows.
+The marker count of step 5 is taken on the real database, with every rule
+in place, and catches that case.
