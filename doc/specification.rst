@@ -1015,6 +1015,8 @@ metal-hold-broken`` shows each check failing on a small bad case in
 wiring compare failing on the engine's own result with one neighbour moved.
 
 The held nets lose their nondefault rule in the routing session, so a
-touched net may come closer to a clock net than its doubled spacing allows.
-The marker count of step 5 is taken on the real database, with every rule
-in place, and catches that case.
+touched net can pass a clock trunk at the layer's own spacing rather than
+the rule's double spacing. The rule check does not count that spacing, and
+the start's own routing does not keep it either: in ``eco2``'s engine, 159
+signal nets already lie closer than the double spacing to the trunks, which
+widening the trunks by blockages in the held route showed.
