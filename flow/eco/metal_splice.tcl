@@ -45,8 +45,8 @@ source $::env(WIRES)
 puts "wires spliced: $spliced nets"
 
 # Count the rule markers of the whole layout
-# The held route saw the other nets as special wiring, which carries no
-# nondefault rule, so the clock nets' wider spacing is checked here.
+# The held route checked the touched nets against special wiring, so the
+# spliced layout is checked again with every net as it will be signed off.
 drt::check_drc -output_file $::env(DRC_REPORT)
 set report [open $::env(DRC_REPORT)]
 set markers [llength [regexp -all -inline -line {^violation type} [read $report]]]
