@@ -1012,7 +1012,9 @@ The result is then renamed to ``eco.odb`` in the engine and ``route.odb``
 in the top, which the finishing steps read as before. ``make
 metal-hold-broken`` shows each check failing on a small bad case in
 ``tests/cases/metal_hold``, and ``make metal-hold-eco3-broken`` shows the
-wiring compare failing on the engine's own result with one neighbour moved.
+wiring compare failing on the engine's own result with one neighbour moved,
+and the splice refusing to write a layout in which a touched net lies over
+a neighbour.
 
 The held nets lose their nondefault rule in the routing session, so a
 touched net can pass a clock trunk at the layer's own spacing rather than

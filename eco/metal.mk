@@ -163,13 +163,20 @@ metal-hold-broken: metal-hold-check
 	cat $(HOLD_CHECKS)/splice_unrouted-broken.log
 	grep -q "net_touched: 2 pins and no wire" $(HOLD_CHECKS)/splice_unrouted-broken.log
 
-# Check the wiring compare on the engine's own result with one neighbour moved
+# Check the wiring compare on the engine's own result with one neighbour moved,
+# and the splice's rule check with one touched net laid over a neighbour
 metal-hold-eco3-broken: $(ECO3_ENGINE)/eco.odb
 	$(PYTHON) tests/metal_hold/move_neighbour.py --def $(ECO3_ENGINE)/eco.def --nets $(ECO3_ENGINE)/metal.nets.txt \
 	  --out $(ECO3_ENGINE)/eco-broken.def
 	! $(PYTHON) flow/eco/wire_compare.py --start $(ECO2_ENGINE)/final.def --result $(ECO3_ENGINE)/eco-broken.def \
 	  --nets $(ECO3_ENGINE)/metal.nets.txt > $(ECO3_ENGINE)/wire_compare-broken.log 2>&1
 	grep "NOT TOUCHED" $(ECO3_ENGINE)/wire_compare-broken.log
+	$(PYTHON) tests/metal_hold/short_wire.py --wires $(ECO3_ENGINE)/hold.wires.tcl --def $(ECO3_ENGINE)/patched.def \
+	  --nets $(ECO3_ENGINE)/metal.nets.txt --out $(ECO3_ENGINE)/hold.wires-broken.tcl
+	! PATCHED=$(ECO3_ENGINE)/patched.odb WIRES=$(ECO3_ENGINE)/hold.wires-broken.tcl \
+	  DRC_REPORT=$(ECO3_ENGINE)/splice-broken.drc.rpt RESULT=$(ECO3_ENGINE)/spliced-broken \
+	  $(LAYOUT) -log $(ECO3_ENGINE)/splice-broken.log flow/eco/metal_splice.tcl > /dev/null 2>&1
+	grep "spliced design not written" $(ECO3_ENGINE)/splice-broken.log
 
 .PHONY: eco3 eco3-engine eco3-top signoff-engine-eco3 signoff-top-eco3 metal-hold-check metal-hold-broken \
         metal-hold-eco3-broken
