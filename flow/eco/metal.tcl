@@ -83,3 +83,19 @@ proc hold_again {held} {
   foreach inst [concat $held $eco_freed] { $inst setDoNotTouch 1 }
   puts "cells held as spares: [llength [concat $held $eco_freed]], [llength $eco_freed] of them freed by the change"
 }
+
+# Give the touched nets double spacing for their new route
+# The held route cannot move the neighbours out of the way, so a long
+# touched net can end up beside them and pick up coupling that costs setup.
+proc space_touched_nets {names} {
+  set block [ord::get_db_block]
+  create_ndr -name eco_spacing -spacing *2
+  set spaced 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
+    assign_ndr -ndr eco_spacing -net $name
+    incr spaced
+  }
+  puts "touched nets given double spacing: $spaced"
+}

@@ -33,6 +33,7 @@ report_spare_timing connected $report
 
 # Drop the wires of the nets whose pins changed
 drop_wires $eco_touched
+space_touched_nets $eco_touched
 
 # Record the nets whose pins changed and the renames
 set touched [lsort -unique $eco_touched]
