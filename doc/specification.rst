@@ -988,9 +988,10 @@ router left to itself moves neighbouring wires and clock trunks to make
 room, whatever their wire type or do-not-touch flag, so the stage routes the
 touched nets in a separate session in which no other net can move:
 
-#. The main session connects the spares, drops the touched nets' wires and
-   writes the patched design (``patched.odb``, ``patched.def``) with the
-   list of touched nets (``metal.nets.txt``).
+#. The main session connects the spares, drops the touched nets' wires,
+   gives them a rule of double spacing (``eco_spacing``) and writes the
+   patched design (``patched.odb``, ``patched.def``) with the list of
+   touched nets (``metal.nets.txt``).
 #. ``flow/eco/special_nets.py hold`` writes ``hold.def``, in which every
    other net is a special net whose wiring is the exact rectangles and vias
    of its routed wires, with their extensions, rule widths and patches.
@@ -1015,6 +1016,11 @@ metal-hold-broken`` shows each check failing on a small bad case in
 wiring compare failing on the engine's own result with one neighbour moved,
 and the splice refusing to write a layout in which a touched net lies over
 a neighbour.
+
+The double spacing makes up for the neighbours that the route can no longer
+push aside. Without it a long touched net runs beside them and picks up
+coupling, which cost the worst setup path of ``eco3``'s engine about 100 ps
+(run 031).
 
 The held nets lose their nondefault rule in the routing session, so a
 touched net can pass a clock trunk at the layer's own spacing rather than

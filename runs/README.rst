@@ -390,3 +390,15 @@ is an estimate.
      - n/a
      - n/a
      - every view of the revision from run 029, read back; stamps checked
+   * - 031
+     - engine, revision ``eco3``
+     - metal-only route with held nets
+     - c28f5fd
+     - -136.3 (SS)
+     - -9,963.9
+     - +12.2 (FF)
+     - n/a
+     - 0
+     - 18,984 die
+     - no net outside the 37 touched ones changed, against 3 when routed
+       in the main session; the patch's own timing misses
