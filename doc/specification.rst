@@ -1276,3 +1276,53 @@ of ``eco3`` lists every spare of each level with its function, group, place
 and whether ``eco3`` used it (``make handoff REVISION=eco3``). The counts
 above are the planner's in the release 1.3 build, and no layout of ``eco2``
 or ``eco3`` has been signed off.
+
+Metal-only route
+~~~~~~~~~~~~~~~~
+
+In ``eco3`` only the nets whose pins changed are rerouted, and every other
+wire of the level (signal, clock and supply) keeps its exact shapes. The
+router left to itself moves neighbouring wires and clock trunks to make
+room, whatever their wire type or do-not-touch flag, so the stage routes the
+touched nets in a separate session in which no other net can move:
+
+#. The main session connects the spares, drops the touched nets' wires,
+   gives them a rule of double spacing (``eco_spacing``) and writes the
+   patched design (``patched.odb``, ``patched.def``) with the list of
+   touched nets (``metal.nets.txt``).
+#. ``flow/eco/special_nets.py hold`` writes ``hold.def``, in which every
+   other net is a special net whose wiring is the exact rectangles and vias
+   of its routed wires, with their extensions, rule widths and patches.
+#. ``flow/eco/hold_route.tcl`` reads that DEF in a new session and routes
+   the touched nets globally and in detail, within M2 to M6 in the engine
+   and M2 to M7 in the top, with M7 closed over the engines. The stage
+   stops if any router marker is left.
+#. ``special_nets.py check`` compares every held net's shapes, layer by
+   layer, and its vias between the patched design and the routed one.
+#. ``flow/eco/splice_wires.py`` writes the touched nets' wires as a script,
+   and ``flow/eco/metal_splice.tcl`` encodes them into ``patched.odb``,
+   counts the rule markers of the whole layout, which must be zero, and
+   writes the result.
+#. ``flow/eco/wire_compare.py`` compares the result's DEF with the start's
+   net by net and fails if any net outside the touched list changed, or if a
+   touched net differs from the held route.
+
+The result is then renamed to ``eco.odb`` in the engine and ``route.odb``
+in the top, which the finishing steps read as before. ``make
+metal-hold-broken`` shows each check failing on a small bad case in
+``tests/cases/metal_hold``, and ``make metal-hold-eco3-broken`` shows the
+wiring compare failing on the engine's own result with one neighbour moved,
+and the splice refusing to write a layout in which a touched net lies over
+a neighbour.
+
+The double spacing makes up for the neighbours that the route can no longer
+push aside. Without it a long touched net runs beside them and picks up
+coupling, which cost the worst setup path of ``eco3``'s engine about 100 ps
+(run 031).
+
+The held nets lose their nondefault rule in the routing session, so a
+touched net can pass a clock trunk at the layer's own spacing rather than
+the rule's double spacing. The rule check does not count that spacing, and
+the start's own routing does not keep it either: in ``eco2``'s engine, 159
+signal nets already lie closer than the double spacing to the trunks, which
+widening the trunks by blockages in the held route showed.
