@@ -235,55 +235,171 @@ proc leaf_reach {net spare} {
 # A spare's options count only while their leaf and chain member are unused
 # and their chain still needs flops. Each pick goes to the chain with the
 # fewest willing spares for what it still needs.
-proc free_option {options used} {
-  foreach option $options {
-    lassign $option gated worst distance port previous member leaf change
-    if {![dict exists $used $leaf] && ![dict exists $used $member]} { return $option }
-  }
-  return ""
+# Expected change of a leaf with both flops of a group on it
+# The flops sit side by side, so the second adds its pin and little wire.
+# The stage measures every used leaf again after the splices.
+proc pair_change {first second} {
+  return [expr {max($first, $second) + 0.25 * min($first, $second)}]
 }
 
-proc pick_splices {choice quota} {
-  set used {}
-  set picked {}
-  set need $quota
-  set free [dict keys $choice]
-  while {[llength $free]} {
-    set spare ""
-    set fewest 1e9
-    foreach name $free {
-      set count 0
-      dict for {port options} [dict get $choice $name] {
-        if {[dict get $need $port] <= 0} continue
-        foreach option $options {
-          lassign $option gated worst distance - previous member leaf change
-          if {![dict exists $used $leaf] && ![dict exists $used $member]} { incr count }
-        }
-      }
-      if {$count < $fewest} { set spare $name; set fewest $count }
-    }
-    if {$fewest == 0} { error "spare flop $spare has no free leaf left in a chain that needs a flop" }
+proc spare_group_of {name} {
+  return [regsub {_flop[0-9]+$} $name ""]
+}
 
-    set pick ""
-    set pick_ratio 1e9
-    dict for {port options} [dict get $choice $spare] {
-      set count [dict get $need $port]
-      if {$count <= 0} continue
-      set option [free_option $options $used]
-      if {$option eq ""} continue
-      set willing 0
-      foreach name $free { if {[dict exists $choice $name $port]} { incr willing } }
-      set ratio [expr {$willing / double($count)}]
-      if {$ratio < $pick_ratio} { set pick $option; set pick_ratio $ratio }
+# Feasible splices of a spare: options in chains that still need a flop,
+# before a member that no other group's spare has taken, on a leaf that has
+# fewer spares than the level allows, all of them from one group. The two
+# flops of a group may go before one member, the second after the first.
+proc open_splices {name options need used} {
+  global spare_leaf_share spare_leaf_limit
+  set open {}
+  dict for {port list} $options {
+    if {[dict get $need $port] <= 0} continue
+    foreach option $list {
+      lassign $option gated worst distance - previous member leaf
+      if {[dict exists $used "member $member"] && [dict get $used "member $member"] ne [spare_group_of $name]} continue
+      if {[dict exists $used "leaf $leaf"]} {
+        if {[dict get $used "leaf $leaf"] >= $spare_leaf_share} continue
+        if {[dict get $used "group $leaf"] ne [spare_group_of $name]} continue
+        if {[pair_change [dict get $used "change $leaf"] [lindex $option end]] > $spare_leaf_limit} continue
+      }
+      lappend open $option
     }
-    lassign $pick gated worst distance port previous member leaf change
-    dict set used $leaf $spare
-    dict set used $member $spare
-    dict set picked $spare $pick
-    dict incr need $port -1
-    set free [lsearch -all -inline -not -exact $free $spare]
   }
+  return $open
+}
+
+# Check that the chains' remaining needs can take every spare left, each
+# in a chain where it still has an open splice (a matching with capacities)
+proc chains_can_take {reach need} {
+  set slots {}
+  dict for {port count} $need { dict set slots $port {} }
+  dict for {name ports} $reach {
+    if {![take_slot $name $reach $need slots {}]} { return 0 }
+  }
+  return 1
+}
+
+proc take_slot {name reach need slots_name visited} {
+  upvar $slots_name slots
+  foreach port [dict get $reach $name] {
+    if {[dict exists $visited $port]} continue
+    dict set visited $port 1
+    set holders [dict get $slots $port]
+    if {[llength $holders] < [dict get $need $port]} {
+      dict lappend slots $port $name
+      return 1
+    }
+    foreach holder $holders {
+      if {[take_slot $holder $reach $need slots $visited]} {
+        set holders [lsearch -all -inline -not -exact [dict get $slots $port] $holder]
+        dict set slots $port [linsert $holders end $name]
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Give every spare flop a splice so that each chain gets its quota
+# A depth-first search takes the spare with the fewest open splices first
+# and its options by the arrival change, the chain that needs most first
+# among equals, and undoes a pick that leaves another spare without any.
+# The two flops of a group may share a leaf where the level allows it and
+# their expected change together is under the hard limit.
+proc pick_splices {choice quota} {
+  global splice_steps
+  set splice_steps 0
+  set picked [search_splices $choice $quota {} {}]
+  if {$picked eq "none"} {
+    set reach {}
+    dict for {name options} $choice { foreach port [dict keys $options] { dict lappend reach $port $name } }
+    dict for {port names} $reach { puts "chain $port: needs [dict get $quota $port], reached by [llength $names] spare flops" }
+    error "no assignment of spare flops to chains gives every chain its share"
+  }
+  puts "spare flops placed in chains after $splice_steps search steps"
   return $picked
+}
+
+proc search_splices {choice need used picked} {
+  global splice_steps
+  if {[incr splice_steps] > 200000} { error "splice search stopped after 200000 steps" }
+  if {![dict size $choice]} { return $picked }
+  set spare ""
+  set fewest ""
+  set reach {}
+  dict for {name options} $choice {
+    set open [open_splices $name $options $need $used]
+    if {![llength $open]} { return none }
+    dict set reach $name [lsort -unique [lsearch -all -inline -index 3 -subindices $open *]]
+    if {$spare eq "" || [llength $open] < [llength $fewest]} { set spare $name; set fewest $open }
+  }
+  if {![chains_can_take $reach $need]} { return none }
+  set rest [dict remove $choice $spare]
+  set ranked {}
+  foreach option $fewest { lappend ranked [list [dict get $need [lindex $option 3]] $option] }
+  set ranked [lsort -integer -decreasing -index 0 $ranked]
+  set tried {}
+  foreach entry [lsort -real -index {1 end} $ranked] {
+    set option [lindex $entry 1]
+    # Only the first free member of a leaf in a chain is tried, since a
+    # leaf has many members and another one seldom changes the outcome
+    set key [lindex $option 3],[lindex $option 6]
+    if {[dict exists $tried $key]} continue
+    dict set tried $key 1
+    lassign $option gated worst distance port previous member leaf
+    set taken 1
+    set change [lindex $option end]
+    if {[dict exists $used "leaf $leaf"]} {
+      set taken [expr {[dict get $used "leaf $leaf"] + 1}]
+      set change [pair_change [dict get $used "change $leaf"] $change]
+    }
+    set result [search_splices $rest [dict replace $need $port [expr {[dict get $need $port] - 1}]] \
+      [dict replace $used "leaf $leaf" $taken "change $leaf" $change "group $leaf" [spare_group_of $spare] "member $member" [spare_group_of $spare]] \
+      [dict replace $picked $spare $option]]
+    if {$result ne "none"} { return $result }
+  }
+  return none
+}
+
+# Earliest arrival at each start sink of a leaf
+proc leaf_arrivals {leaf} {
+  set arrivals {}
+  foreach name [sinks_of [[ord::get_db_block] findNet $leaf]] {
+    if {[string match spare_* $name]} continue
+    dict set arrivals $name [get_property [get_pins "$name/CLK"] arrival_min_rise]
+  }
+  return $arrivals
+}
+
+proc largest_change {before after} {
+  set largest 0.0
+  dict for {name arrival} $before {
+    set largest [expr {max($largest, [dict get $after $name] - $arrival)}]
+  }
+  return $largest
+}
+
+# Earliest arrival at the input of a leaf's driver
+proc leaf_input_arrival {leaf} {
+  set driver [[[ord::get_db_block] findNet $leaf] getFirstOutput]
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [get_property [get_pins [$iterm getName]] arrival_min_rise]
+    }
+  }
+  return 0.0
+}
+
+# A leaf drives register clock pins only: a spare on a net that also
+# drives clock buffers or gates would move every leaf below them
+proc drives_only_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[$iterm getMTerm] getName] ne "CLK"} { return 0 }
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
 }
 
 proc sinks_of {net} {
@@ -298,8 +414,10 @@ proc sinks_of {net} {
 # Leaves are ranked: ungated first, then by the worst hold slack of their
 # sinks. Each spare goes to the chain that is shortest at that point, so the
 # chains stay within one flop of each other.
-proc hang_spare_flops {radius hold_floor arrival_limit hard_limit report} {
-  global spare_members spare_chains spare_avoided eco_touched spare_splices
+proc hang_spare_flops {radius hold_floor arrival_limit hard_limit leaf_share report} {
+  global spare_members spare_chains spare_avoided eco_touched spare_splices spare_leaf_share spare_leaf_limit
+  set spare_leaf_share $leaf_share
+  set spare_leaf_limit $hard_limit
   set block [ord::get_db_block]
   set spare_splices {}
   set lengths {}
@@ -313,10 +431,11 @@ proc hang_spare_flops {radius hold_floor arrival_limit hard_limit report} {
     foreach name $names {
       if {![string match *_flop* $name]} continue
       set ranked {}
-      set left_out {avoided 0 hold 0}
+      set left_out {avoided 0 hold 0 mixed 0}
       foreach candidate [splice_candidates $name $links $radius] {
         lassign $candidate port previous member leaf distance
         set net [$block findNet $leaf]
+        if {![drives_only_registers $net]} { dict incr left_out mixed; continue }
         set sinks [sinks_of $net]
         set avoided 0
         foreach sink $sinks { if {[dict exists $spare_avoided [string map {\\ {}} $sink]]} { set avoided 1 } }
@@ -337,9 +456,11 @@ proc hang_spare_flops {radius hold_floor arrival_limit hard_limit report} {
   }
 
   # Try the best splices of every spare in each chain on the clock
-  # Up to a dozen leaves are tried in each chain. Where none moves its
-  # arrival by less than the limit, the leaf that moves least is taken, if
-  # it stays under the hard limit, and the report lists it.
+  # Up to a dozen leaves are tried in each chain, and the splices kept come
+  # from up to eight leaves, because neighbouring groups compete for them.
+  # Where no leaf moves its arrival by less than the limit, the leaves under
+  # the hard limit are kept, those that move least first, and the report
+  # lists a spare that ends on one.
   estimate_parasitics -placement
   set choice {}
   set failed {}
@@ -348,7 +469,7 @@ proc hang_spare_flops {radius hold_floor arrival_limit hard_limit report} {
     set tried_leaves {}
     foreach port [dict keys $lengths] {
       set tried 0
-      set best ""
+      set near {}
       set good {}
       foreach option [lsearch -all -inline -exact -index 3 $ranked $port] {
         lassign $option gated worst distance - previous member leaf
@@ -357,26 +478,26 @@ proc hang_spare_flops {radius hold_floor arrival_limit hard_limit report} {
         } else {
           if {[incr tried] > 12} break
           # Both arrivals come from estimated wires, because an edit drops
-          # the net's extracted parasitics
-          set sink_pin [get_pins "$member/CLK"]
+          # the net's extracted parasitics. The change is the largest at any
+          # sink, since the far end of the leaf moves most.
           $clock_pin connect [$block findNet $leaf]
           estimate_parasitics -placement
-          set after [get_property $sink_pin arrival_min_rise]
+          set after [leaf_arrivals $leaf]
           $clock_pin disconnect
           estimate_parasitics -placement
-          set change [expr {$after - [get_property $sink_pin arrival_min_rise]}]
+          set change [largest_change [leaf_arrivals $leaf] $after]
           dict set tried_leaves $leaf $change
         }
-        if {$best eq "" || $change < [lindex $best end]} { set best [list {*}$option $change] }
+        if {$change <= $hard_limit} { lappend near [list {*}$option $change] }
         if {$change <= $arrival_limit} {
           lappend good [list {*}$option $change]
-          if {[llength $good] >= 3} break
+          if {[llength [lsort -unique [lsearch -all -inline -index 6 -subindices $good *]]] >= 8} break
         }
       }
       if {[llength $good]} {
         dict set choice $name $port $good
-      } elseif {$best ne "" && [lindex $best end] <= $hard_limit} {
-        dict set choice $name $port [list $best]
+      } elseif {[llength $near]} {
+        dict set choice $name $port [lsort -real -index end $near]
       }
     }
     if {![dict exists $choice $name]} {
@@ -385,7 +506,11 @@ proc hang_spare_flops {radius hold_floor arrival_limit hard_limit report} {
       flush $report
       continue
     }
-    puts $report "$name: chains [dict keys [dict get $choice $name]]"
+    dict for {port good} [dict get $choice $name] {
+      set changes {}
+      foreach option $good { dict set changes [lindex $option 6] [format %.2f [lindex $option end]] }
+      puts $report "$name: chain $port, leaves $changes"
+    }
   }
   if {[llength $failed]} { error "no leaf moves by less than $hard_limit ps for [llength $failed] spare flops: $failed" }
 
@@ -409,7 +534,20 @@ proc hang_spare_flops {radius hold_floor arrival_limit hard_limit report} {
     if {$need < 0} { error "chain $port is already longer than its share" }
     dict set quota $port $need
   }
+  puts $report "splice options: [list $choice]"
+  puts $report "chain needs: [list $quota]"
   set picked [pick_splices $choice $quota]
+
+  # Read each used leaf's arrival before the spares join it
+  set leaf_sinks {}
+  dict for {name option} $picked {
+    lassign $option gated worst distance port previous member leaf change
+    dict set leaf_sinks $leaf $member
+  }
+  set leaf_before {}
+  dict for {leaf member} $leaf_sinks {
+    dict set leaf_before $leaf [list [leaf_arrivals $leaf] [leaf_input_arrival $leaf]]
+  }
 
   # Hang each spare on its leaf
   dict for {name option} $picked {
@@ -426,6 +564,8 @@ proc hang_spare_flops {radius hold_floor arrival_limit hard_limit report} {
     set next [$block findInst $member]
     [$spare findITerm SE] connect [[$next findITerm SE] getNet]
     set link [[$next findITerm SI] getNet]
+    set source [$link getFirstOutput]
+    if {$source ne "NULL" && $source ne ""} { set previous [[$source getInst] getName] }
     [$next findITerm SI] disconnect
     [$spare findITerm SI] connect $link
     set out [odb::dbNet_create $block ${name}_scan]
@@ -445,6 +585,19 @@ proc hang_spare_flops {radius hold_floor arrival_limit hard_limit report} {
     }
   }
   puts $report "spare flops over the arrival aim: $over of [dict size $spare_splices]"
+
+  # Check each leaf with all its spares on it
+  set worst_leaf 0.0
+  dict for {leaf member} $leaf_sinks {
+    lassign [dict get $leaf_before $leaf] before input_before
+    set change [largest_change $before [leaf_arrivals $leaf]]
+    set upstream [expr {[leaf_input_arrival $leaf] - $input_before}]
+    set count [llength [lsearch -all -index 6 [dict values $spare_splices] $leaf]]
+    puts $report [format "leaf %s: %d spare flops, arrival %+.2f ps, %+.2f ps of it at the leaf's driver" $leaf $count $change $upstream]
+    set worst_leaf [expr {max($worst_leaf, $change)}]
+  }
+  puts $report [format "leaves with spare flops: %d, largest arrival change %.2f ps" [dict size $leaf_sinks] $worst_leaf]
+  if {$worst_leaf > $hard_limit} { error "a leaf's arrival moves by [format %.2f $worst_leaf] ps with its spare flops" }
   dict for {port length} $lengths { puts $report "chain $port: $length flops" }
   set spread [expr {[tcl::mathfunc::max {*}[dict values $lengths]] - [tcl::mathfunc::min {*}[dict values $lengths]]}]
   if {$spread > 1} { error "chains differ by $spread flops after the splices" }
