@@ -27,6 +27,20 @@ DECOMPOSE = {
     "AOI22": [("AO22", {"A1": "in:A1", "A2": "in:A2", "B1": "in:B1", "B2": "in:B2"}), ("INV", {"A": "cell:0"})],
     "AND4": [("AND2", {"A": "in:A", "B": "in:B"}), ("AND3", {"A": "cell:0", "B": "in:C", "C": "in:D"})],
     "NOR4": [("NOR2", {"A": "in:A", "B": "in:B"}), ("INV", {"A": "cell:0"}), ("NOR3", {"A": "cell:1", "B": "in:C", "C": "in:D"})],
+    "OR4": [("NOR3", {"A": "in:A", "B": "in:B", "C": "in:C"}), ("INV", {"A": "in:D"}), ("NAND2", {"A": "cell:0", "B": "cell:1"})],
+    "NAND4": [("AND2", {"A": "in:A", "B": "in:B"}), ("AND3", {"A": "cell:0", "B": "in:C", "C": "in:D"}), ("INV", {"A": "cell:1"})],
+    "AO32": [("AND3", {"A": "in:A1", "B": "in:A2", "C": "in:A3"}),
+             ("AO22", {"A1": "cell:0", "A2": "cell:0", "B1": "in:B1", "B2": "in:B2"})],
+    "AO33": [("AND3", {"A": "in:A1", "B": "in:A2", "C": "in:A3"}), ("AND3", {"A": "in:B1", "B": "in:B2", "C": "in:B3"}),
+             ("AO22", {"A1": "cell:0", "A2": "cell:0", "B1": "cell:1", "B2": "cell:1"})],
+    "AO221": [("AO22", {"A1": "in:A1", "A2": "in:A2", "B1": "in:B1", "B2": "in:B2"}), ("NOR2", {"A": "cell:0", "B": "in:C"}),
+              ("INV", {"A": "cell:1"})],
+    "OA22": [("NOR2", {"A": "in:A1", "B": "in:A2"}), ("NOR2", {"A": "in:B1", "B": "in:B2"}),
+             ("NOR2", {"A": "cell:0", "B": "cell:1"})],
+    "OA211": [("OAI21", {"A1": "in:A1", "A2": "in:A2", "B": "in:B"}), ("INV", {"A": "in:C"}),
+              ("NOR2", {"A": "cell:0", "B": "cell:1"})],
+    "OA31": [("NOR3", {"A": "in:A1", "B": "in:A2", "C": "in:A3"}), ("INV", {"A": "in:B1"}),
+             ("NOR2", {"A": "cell:0", "B": "cell:1"})],
 }
 
 
@@ -359,6 +373,28 @@ def main():
         x = sum(p[0] for p in spots) / len(spots)
         y = sum(p[1] for p in spots) / len(spots)
         cell["spare"], cell["distance"] = nearest(cell["family"], x, y, cell)
+
+    # A start net that several new cells read gets a spare buffer beside its
+    # driver, so that the driver sees one short stub and the start's paths
+    # through it keep their timing
+    readers = {}
+    for cell in cells:
+        for pin, source in cell["inputs"].items():
+            if source[0] == "net" and not source[1].startswith("eco3_n"):
+                readers.setdefault(source[1], []).append((cell, pin))
+    for net, users in sorted(readers.items()):
+        driver = start_net.driver.get(net)
+        if len(users) < 2 or not driver or driver[0] not in places:
+            continue
+        output = "eco3_n%d" % len(new_nets)
+        new_nets.append(output)
+        buffer = {"family": "BUF", "inputs": {"A": ("net", net)}, "output": output, "source": net}
+        x, y = places[driver[0]]
+        buffer["spare"], buffer["distance"] = nearest("BUF", x, y, buffer)
+        for cell, pin in users:
+            cell["inputs"][pin] = ("net", output)
+        cells.append(buffer)
+        log("net %s feeds %d new cells through spare %s, %.1f um from its driver" % (net, len(users), buffer["spare"], buffer["distance"]))
     log("spares used: %d gates, %d flops" % (len(cells), len(flops)))
 
     # Turn the plan into connections on the start's cells
