@@ -392,7 +392,10 @@ proc leaf_input_arrival {leaf} {
 }
 
 # A leaf drives register clock pins only: a spare on a net that also
-# drives clock buffers or gates would move every leaf below them
+# drives clock buffers or gates would move every leaf below them. Leaves
+# behind a clock gate are not used either, because a spare there holds its
+# state while the gate is off, and equivalence can then not show that its
+# next state is its tied input.
 proc drives_only_registers {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -430,27 +433,32 @@ proc hang_spare_flops {radius hold_floor arrival_limit hard_limit leaf_share rep
   dict for {group names} $spare_members {
     foreach name $names {
       if {![string match *_flop* $name]} continue
+      # A spare with no usable leaf within the reach looks twice as far
       set ranked {}
-      set left_out {avoided 0 hold 0 mixed 0}
-      foreach candidate [splice_candidates $name $links $radius] {
-        lassign $candidate port previous member leaf distance
-        set net [$block findNet $leaf]
-        if {![drives_only_registers $net]} { dict incr left_out mixed; continue }
-        set sinks [sinks_of $net]
-        set avoided 0
-        foreach sink $sinks { if {[dict exists $spare_avoided [string map {\\ {}} $sink]]} { set avoided 1 } }
-        if {$avoided} { dict incr left_out avoided; continue }
-        if {![dict exists $slack_cache $leaf]} {
-          set worst 1e9
-          foreach sink $sinks { set worst [expr {min($worst, [flop_hold_slack $sink])}] }
-          dict set slack_cache $leaf [list [leaf_is_gated $net] $worst [llength $sinks]]
+      foreach reach [list $radius [expr {2 * $radius}]] {
+        set left_out {avoided 0 hold 0 mixed 0 gated 0}
+        foreach candidate [splice_candidates $name $links $reach] {
+          lassign $candidate port previous member leaf distance
+          set net [$block findNet $leaf]
+          if {![drives_only_registers $net]} { dict incr left_out mixed; continue }
+          set sinks [sinks_of $net]
+          set avoided 0
+          foreach sink $sinks { if {[dict exists $spare_avoided [string map {\\ {}} $sink]]} { set avoided 1 } }
+          if {$avoided} { dict incr left_out avoided; continue }
+          if {![dict exists $slack_cache $leaf]} {
+            set worst 1e9
+            foreach sink $sinks { set worst [expr {min($worst, [flop_hold_slack $sink])}] }
+            dict set slack_cache $leaf [list [leaf_is_gated $net] $worst [llength $sinks]]
+          }
+          lassign [dict get $slack_cache $leaf] gated worst count
+          if {$gated} { dict incr left_out gated; continue }
+          if {$worst < $hold_floor} { dict incr left_out hold; continue }
+          lappend ranked [list $gated [expr {-$worst}] [leaf_reach $net $name] $port $previous $member $leaf]
         }
-        lassign [dict get $slack_cache $leaf] gated worst count
-        if {$worst < $hold_floor} { dict incr left_out hold; continue }
-        lappend ranked [list $gated [expr {-$worst}] [leaf_reach $net $name] $port $previous $member $leaf]
+        if {[llength $ranked]} break
       }
-      if {![llength $ranked]} { error "no leaf for spare flop $name within $radius um (left out: $left_out)" }
-      puts $report "$name: [llength $ranked] splices within $radius um, [llength [lsort -unique [lsearch -all -inline -index 0 -exact $ranked 0]]] on free leaves"
+      if {![llength $ranked]} { error "no leaf for spare flop $name within $reach um (left out: $left_out)" }
+      puts $report "$name: [llength $ranked] splices within $reach um"
       dict set options $name [lsort -integer -index 0 [lsort -real -index 2 $ranked]]
     }
   }

@@ -41,7 +41,7 @@ check_group_spread 6.0
 # arrival by under 1 ps. Where no leaf near it does, the one that moves
 # least is taken if that is under 4 ps, and the report lists it.
 tie_spares
-hang_spare_flops 20.0 15.0 1.0 4.0 1 $report
+hang_spare_flops 20.0 15.0 1.0 4.0 2 $report
 set delay_cells [mend_spare_links 10.0 8 HB1xp67_ASAP7_75t_R $report]
 if {$delay_cells} { place_new_cells }
 hold_spares
