@@ -628,6 +628,7 @@ flat-timing: $(TOP)/final.odb $(ENGINE_BE)/final.odb
 include eco/eco.mk
 include eco/eco2.mk
 include eco/metal.mk
+include eco/release13.mk
 
 # Hand-off views of both levels
 # The views are taken from the routed databases and the sign-off runs as they

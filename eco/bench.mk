@@ -25,17 +25,20 @@ eco-cases: $(ECO_SOURCE)/applied
 # checks them.
 LATER_CASE_ROOTS := wake peak peak_results
 
+# Folders of cases that other generators write and check
+UNGENERATED_CASE_ROOTS := spare_list
+
 eco-cases-check: $(ECO_SOURCE)/applied
 	rm -rf $(ECO)/cases
 	cp -r tests/cases $(ECO)/cases
-	rm -rf $(addprefix $(ECO)/cases/,$(LATER_CASE_ROOTS))
+	rm -rf $(addprefix $(ECO)/cases/,$(LATER_CASE_ROOTS) $(UNGENERATED_CASE_ROOTS))
 	$(PYTHON) $(ECO_SOURCE)/model/gen_cases.py --check $(ECO)/cases
 
 # Check that the comparison finds a changed result and a folder it did not write
 eco-cases-check-broken: $(ECO_SOURCE)/applied
 	rm -rf $(ECO)/cases-broken
 	cp -r tests/cases $(ECO)/cases-broken
-	rm -rf $(addprefix $(ECO)/cases-broken/,$(LATER_CASE_ROOTS))
+	rm -rf $(addprefix $(ECO)/cases-broken/,$(LATER_CASE_ROOTS) $(UNGENERATED_CASE_ROOTS))
 	sed -i '1s/^./2/' $(ECO)/cases-broken/range/config/seg0.out.hex
 	mkdir -p $(ECO)/cases-broken/range/extra
 	! $(PYTHON) $(ECO_SOURCE)/model/gen_cases.py --check $(ECO)/cases-broken > $(ECO)/cases-broken.log 2>&1

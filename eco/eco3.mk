@@ -72,13 +72,17 @@ eco3-cases: $(ECO3_SOURCE)/applied
 
 # Check every case folder, released and new, against the patched generator
 eco3-cases-check: $(ECO3_SOURCE)/applied
-	$(PYTHON) $(ECO3_SOURCE)/model/gen_cases.py --check tests/cases
+	rm -rf $(ECO3)/cases
+	cp -r tests/cases $(ECO3)/cases
+	rm -rf $(addprefix $(ECO3)/cases/,$(UNGENERATED_CASE_ROOTS))
+	$(PYTHON) $(ECO3_SOURCE)/model/gen_cases.py --check $(ECO3)/cases
 
 # Check that the comparison finds a changed peak, a changed wake stream and a
 # folder that it did not write
 eco3-cases-check-broken: $(ECO3_SOURCE)/applied
 	rm -rf $(ECO3)/cases-broken
 	cp -r tests/cases $(ECO3)/cases-broken
+	rm -rf $(addprefix $(ECO3)/cases-broken/,$(UNGENERATED_CASE_ROOTS))
 	sed -i '1s/.$$/0/' $(ECO3)/cases-broken/peak_results/early/seg0.out.hex
 	sed -i '2s/^./1/' $(ECO3)/cases-broken/wake/sequence/seg1.in.hex
 	mkdir -p $(ECO3)/cases-broken/peak/extra

@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
-# Slack of the ECO revision against the frozen design of the same run
+# Slack of an ECO revision against its baseline of the same run
 
 import argparse
 import json
 import re
 import sys
 
-ALLOWED_PS = 5.0
 LINE = re.compile(r"^(\w+)\s+(ss|ff)\s+setup WNS\s+(-?[\d.]+) ps\s+hold WNS\s+(-?[\d.]+) ps\s*$")
 
 
@@ -41,29 +40,35 @@ def flat_slacks(ss_path, ff_path):
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--level", nargs=3, action="append", metavar=("NAME", "FROZEN", "ECO"), default=[],
-                    help="a level's name and the report.json of its frozen and ECO sign-off runs")
-parser.add_argument("--flat", nargs=2, metavar=("FROZEN_DIR", "ECO_DIR"),
+parser.add_argument("--level", nargs=3, action="append", metavar=("NAME", "BASELINE", "ECO"), default=[],
+                    help="a level's name and the report.json of its baseline and ECO sign-off runs")
+parser.add_argument("--flat", nargs=2, metavar=("BASELINE_DIR", "ECO_DIR"),
                     help="top folders that hold flat_timing.ss.rpt and flat_timing.ff.rpt")
+parser.add_argument("--limit", type=float, default=5.0, help="largest loss of slack allowed, in ps")
+parser.add_argument("--baseline", default="frozen", help="name of the revision that the baseline reports are of")
+parser.add_argument("--revision", default="ECO", help="name of the revision under test")
 args = parser.parse_args()
+if args.limit < 0:
+    raise SystemExit("eco_goals: FAIL, the limit must not be negative")
 if not args.level or not args.flat:
     raise SystemExit("eco_goals: FAIL, give every level and the flat timing folders")
 
 pairs = []
-for name, frozen, eco in args.level:
-    pairs.append((name, level_slacks(frozen), level_slacks(eco)))
-frozen_dir, eco_dir = args.flat
-pairs.append(("flat", flat_slacks(frozen_dir + "/flat_timing.ss.rpt", frozen_dir + "/flat_timing.ff.rpt"),
+for name, baseline, eco in args.level:
+    pairs.append((name, level_slacks(baseline), level_slacks(eco)))
+baseline_dir, eco_dir = args.flat
+pairs.append(("flat", flat_slacks(baseline_dir + "/flat_timing.ss.rpt", baseline_dir + "/flat_timing.ff.rpt"),
               flat_slacks(eco_dir + "/flat_timing.ss.rpt", eco_dir + "/flat_timing.ff.rpt")))
 
 failed = 0
-for name, frozen, eco in pairs:
+for name, baseline, eco in pairs:
     for kind in ("setup", "hold"):
-        change = eco[kind] - frozen[kind]
-        verdict = "pass" if change >= -ALLOWED_PS else "FAIL"
+        change = round(eco[kind] - baseline[kind], 3)
+        verdict = "pass" if change >= -args.limit else "FAIL"
         failed += verdict == "FAIL"
-        print("eco_goals: %s %-6s %-5s frozen %+7.1f ps, ECO %+7.1f ps, change %+6.1f ps" % (verdict, name, kind, frozen[kind], eco[kind], change))
+        print("eco_goals: %s %-6s %-5s %s %+7.1f ps, %s %+7.1f ps, change %+6.1f ps"
+              % (verdict, name, kind, args.baseline, baseline[kind], args.revision, eco[kind], change))
 if failed:
-    print("eco_goals: FAIL, %d slacks fell by more than %.0f ps" % (failed, ALLOWED_PS))
+    print("eco_goals: FAIL, %d slacks of %s fell by more than %g ps against %s" % (failed, args.revision, args.limit, args.baseline))
     sys.exit(1)
-print("eco_goals: PASS, every slack within %.0f ps of the frozen design" % ALLOWED_PS)
+print("eco_goals: PASS, every slack of %s within %g ps of %s" % (args.revision, args.limit, args.baseline))

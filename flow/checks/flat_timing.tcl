@@ -36,6 +36,8 @@ set report [open $report_file w]
 file delete {*}[glob -nocomplain [file rootname $report_file].*.paths]
 foreach mode {func standby shift} {
   read_sdc constraints/doa_top.$mode.sdc
+  # Add the failing case's constraint, where one is given
+  if {[info exists ::env(EXTRA_SDC)]} { source $::env(EXTRA_SDC) }
   set_propagated_clock [all_clocks]
   foreach scene [sta::scenes] {
     set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
