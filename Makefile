@@ -604,17 +604,27 @@ release:
 # A stage that runs again writes a GDS whose library and cell dates are new;
 # EARLIER_ROOT names a folder that holds the earlier run's GDS files at the
 # same paths (build/...), so that those are compared without their dates.
+# RECHECK_REPORTS names the folder of the earlier run's sign-off reports, one
+# folder a level as sign-off wrote them (doa_engine/report.json and so on),
+# where they are not this build's own; RECHECK_LEVELS names the levels to
+# compare. A folder that is absent stops the step with a line that says so,
+# because the runs cannot then stand, and the levels must be signed off again.
+# The own checks that read a sign-off run read the earlier run's.
 EARLIER_ROOT ?=
 RECHECK_EARLIER = $(if $(EARLIER_ROOT),--earlier $(EARLIER_ROOT))
+RECHECK_REPORTS ?= $(BUILD)/signoff
+RECHECK_LEVELS ?= $(ENGINE_NAME) $(TOP_NAME)
 
 recheck: route-engine final-top
-	$(PYTHON) flow/checks/signoff_inputs.py --report $(ENGINE_SIGNOFF)/report.json $(RECHECK_EARLIER) > $(BUILD)/recheck_engine.log \
-	  || { grep -v '^same' $(BUILD)/recheck_engine.log; exit 1; }
-	grep -v '^same' $(BUILD)/recheck_engine.log
-	$(PYTHON) flow/checks/signoff_inputs.py --report $(TOP_SIGNOFF)/report.json $(RECHECK_EARLIER) > $(BUILD)/recheck_top.log \
-	  || { grep -v '^same' $(BUILD)/recheck_top.log; exit 1; }
-	grep -v '^same' $(BUILD)/recheck_top.log
-	CHECK_LOGS=$(BUILD)/ci TOP_NETLIST=$(TOP)/final.v bash tests/ci_checks.sh $(OWN_CHECKS) signoff-inputs-broken
+	@test -d $(RECHECK_REPORTS) || { echo "recheck: FAIL, the earlier run's report folder $(RECHECK_REPORTS) is absent"; exit 1; }
+	for level in $(RECHECK_LEVELS); do \
+	  $(PYTHON) flow/checks/signoff_inputs.py --report $(RECHECK_REPORTS)/$$level/report.json $(RECHECK_EARLIER) \
+	    > $(BUILD)/recheck_$$level.log 2>&1 || { grep -v '^same' $(BUILD)/recheck_$$level.log; exit 1; }; \
+	  grep -v '^same' $(BUILD)/recheck_$$level.log; \
+	done
+	CHECK_LOGS=$(BUILD)/ci TOP_NETLIST=$(TOP)/final.v \
+	  MAKEFLAGS="$$MAKEFLAGS ENGINE_SIGNOFF=$(RECHECK_REPORTS)/$(ENGINE_NAME) TOP_SIGNOFF=$(RECHECK_REPORTS)/$(TOP_NAME)" \
+	  bash tests/ci_checks.sh $(OWN_CHECKS) signoff-inputs-broken
 
 .PHONY: signoff-top signoff release recheck engine-signoff-earlier signoff-inputs-broken
 
@@ -638,7 +648,9 @@ include eco/release13.mk
 # variables at the top of this file name. REVISION=eco1 hands off the ECO
 # revision of the design of the specification instead, from the ECO's
 # routed databases and sign-off runs (make eco, signoff-engine-eco and
-# signoff-top-eco), into a folder of its own.
+# signoff-top-eco), into a folder of its own. REVISION=eco2 and eco3 hand
+# off release 1.3's revisions the same way, each with the spare-cell list of
+# both levels.
 REVISION ?=
 ifeq ($(REVISION),)
 HANDOFF := $(BUILD)/handoff
@@ -660,8 +672,34 @@ TOP_LEVEL := doa_top-eco1
 HANDOFF_PRODUCT := design of the specification, ECO revision eco1
 ENGINE_REVISION := --revision eco1 $(ECO_PATCHES) --frozen $(ENGINE_BE)/final.odb
 TOP_REVISION := --revision eco1 $(ECO_PATCHES) --frozen $(TOP)/final.odb
+else ifeq ($(REVISION)$(VARIANT),eco2)
+HANDOFF := $(BUILD)/handoff-eco2
+ROUTED_ENGINE := $(ECO2_ENGINE)
+ROUTED_TOP := $(ECO2_TOP)
+ENGINE_SIGNOFF_RUN := $(ECO2_ENGINE_SIGNOFF)
+TOP_SIGNOFF_RUN := $(ECO2_TOP_SIGNOFF)
+ENGINE_LEVEL := doa_engine-eco2
+TOP_LEVEL := doa_top-eco2
+HANDOFF_PRODUCT := design of the specification, ECO revision eco2 (spare cells)
+ENGINE_REVISION := --revision eco2 $(ECO_PATCHES) --start eco1 $(ECO_ENGINE)/final.odb
+TOP_REVISION := --revision eco2 $(ECO_PATCHES) --start eco1 $(ECO_TOP)/final.odb
+ENGINE_SPARE_LIST := $(ECO2_ENGINE)/$(SPARE_LIST_FILE)
+TOP_SPARE_LIST := $(ECO2_TOP)/$(SPARE_LIST_FILE)
+else ifeq ($(REVISION)$(VARIANT),eco3)
+HANDOFF := $(BUILD)/handoff-eco3
+ROUTED_ENGINE := $(ECO3_ENGINE)
+ROUTED_TOP := $(ECO3_TOP)
+ENGINE_SIGNOFF_RUN := $(ECO3_ENGINE_SIGNOFF)
+TOP_SIGNOFF_RUN := $(ECO3_TOP_SIGNOFF)
+ENGINE_LEVEL := doa_engine-eco3
+TOP_LEVEL := doa_top-eco3
+HANDOFF_PRODUCT := design of the specification, ECO revision eco3 (metal-only change on spare cells)
+ENGINE_REVISION := --revision eco3 $(ECO_PATCHES) $(ECO3_PATCHES) --start eco2 $(ECO2_ENGINE)/final.odb
+TOP_REVISION := --revision eco3 $(ECO_PATCHES) $(ECO3_PATCHES) --start eco2 $(ECO2_TOP)/final.odb
+ENGINE_SPARE_LIST := $(ECO3_ENGINE)/$(SPARE_LIST_FILE)
+TOP_SPARE_LIST := $(ECO3_TOP)/$(SPARE_LIST_FILE)
 else
-$(error REVISION is empty for the frozen design, or eco1, which only the design of the specification has)
+$(error REVISION is empty for the frozen design, or eco1, eco2 or eco3, which only the design of the specification has)
 endif
 
 # The ECO keeps the frozen grid and bumps, so every revision hands off the
@@ -751,17 +789,19 @@ $(HANDOFF_TOP)/doa_top.v: $(ROUTED_TOP)/final.def flow/handoff/export.tcl flow/c
 	rm $(@D)/doa_top.spef
 
 # Engine database, layout and timing views as the flow wrote them
-handoff-engine-copies: $(HANDOFF_ENGINE)/doa_engine.v
+handoff-engine-copies: $(HANDOFF_ENGINE)/doa_engine.v $(ENGINE_SPARE_LIST)
 	cp $(ROUTED_ENGINE)/final.odb $(HANDOFF_ENGINE)/doa_engine.odb
 	cp $(ROUTED_ENGINE)/final.gds $(HANDOFF_ENGINE)/doa_engine.gds
 	cp $(ROUTED_ENGINE)/doa_engine.lef $(HANDOFF_ENGINE)/doa_engine.lef
 	for corner in $(HANDOFF_CORNERS); do cp $(ROUTED_ENGINE)/doa_engine_$$corner.lib $(HANDOFF_ENGINE)/; done
 	cp power/doa_engine.upf $(HANDOFF_ENGINE)/
+	$(if $(ENGINE_SPARE_LIST),cp $(ENGINE_SPARE_LIST) $(HANDOFF_ENGINE)/doa_engine.spares.tsv)
 
-# Top database, layout, power intent, bumps and IR maps
-handoff-top-copies: $(HANDOFF_TOP)/doa_top.v
+# Top database, layout, power intent, bumps, IR maps and spare cells
+handoff-top-copies: $(HANDOFF_TOP)/doa_top.v $(TOP_SPARE_LIST)
 	cp $(ROUTED_TOP)/final.odb $(HANDOFF_TOP)/doa_top.odb
 	cp $(ROUTED_TOP)/final.gds $(HANDOFF_TOP)/doa_top.gds
+	$(if $(TOP_SPARE_LIST),cp $(TOP_SPARE_LIST) $(HANDOFF_TOP)/doa_top.spares.tsv)
 	rm -f $(HANDOFF_TOP)/doa_engine.upf
 	cp power/doa_top.upf $(HANDOFF_TOP)/
 	cp $(BUMP_MAP) $(HANDOFF_TOP)/doa_top.bumps.tsv
@@ -971,10 +1011,19 @@ ifeq ($(REVISION),)
 STAMPED_STAGES := synth engine engine_be top
 BROKEN_STAMP := engine_be/route.stamp
 BROKEN_STAMP_INPUT := flow/engine/route.tcl
-else
+else ifeq ($(REVISION),eco1)
 STAMPED_STAGES := synth engine engine_be top eco1 eco1/synth eco1/engine_be eco1/top
 BROKEN_STAMP := eco1/engine_be/eco.stamp
 BROKEN_STAMP_INPUT := flow/eco/engine.tcl
+else ifeq ($(REVISION),eco2)
+STAMPED_STAGES := synth engine engine_be top eco1 eco1/synth eco1/engine_be eco1/top eco2 eco2/engine_be eco2/top
+BROKEN_STAMP := eco2/engine_be/eco.stamp
+BROKEN_STAMP_INPUT := flow/eco/spares_engine.tcl
+else
+STAMPED_STAGES := synth engine engine_be top eco1 eco1/synth eco1/engine_be eco1/top eco2 eco2/engine_be eco2/top \
+                  eco3 eco3/synth eco3/engine_be eco3/top
+BROKEN_STAMP := eco3/engine_be/eco.stamp
+BROKEN_STAMP_INPUT := flow/eco/metal_engine.tcl
 endif
 
 handoff-broken: handoff-views $(foreach mode,$(BUDGET_MODES),$(HANDOFF_CHECKS)/budget.$(mode).ss.sdc \
@@ -1071,7 +1120,7 @@ handoff-broken: handoff-views $(foreach mode,$(BUDGET_MODES),$(HANDOFF_CHECKS)/b
 	  $(HANDOFF_BROKEN)/register.upf.log
 	@echo "handoff-broken: stamps of a copied build folder"
 	mkdir -p $(STAMP_BUILD)
-	for stage in $(filter-out eco1/%,$(STAMPED_STAGES)) signoff; do cp -rsL $(abspath $(BUILD))/$$stage $(STAMP_BUILD)/; done
+	for stage in $(filter-out eco1/% eco2/% eco3/%,$(STAMPED_STAGES)) signoff; do cp -rsL $(abspath $(BUILD))/$$stage $(STAMP_BUILD)/; done
 	for stamp in $$(cd $(BUILD) && find -H $(STAMPED_STAGES) -maxdepth 1 -name '*.stamp'); do \
 	  rm $(STAMP_BUILD)/$$stamp; sed 's|  $(BUILD)/|  $(STAMP_BUILD)/|' $(BUILD)/$$stamp > $(STAMP_BUILD)/$$stamp; done
 	sed -i -E 's|^[0-9a-f]{12}(.*  $(subst .,\.,$(BROKEN_STAMP_INPUT)))$$|000000000000\1|' $(STAMP_BUILD)/$(BROKEN_STAMP)

@@ -9,10 +9,10 @@ ECO1_TIMING := $(BUILD)/signoff-timing
 ECO1_ENGINE_TIMING := $(ECO1_TIMING)/doa_engine-eco1
 ECO1_TOP_TIMING := $(ECO1_TIMING)/doa_top-eco1
 
-timing-engine-eco1: $(ECO_ENGINE)/final.def $(ECO_ENGINE)/final.gds
+timing-engine-eco1: $(ECO_ENGINE)/final.def $(ECO_ENGINE)/final.spef
 	signoff run signoff/doa_engine-eco1.toml --only $(TIMING_GROUPS) -j $(THREADS) --out $(ECO1_ENGINE_TIMING)
 
-timing-top-eco1: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds
+timing-top-eco1: $(ECO_TOP)/final.def $(ECO_TOP)/final.spef
 	test -s $(ECO1_ENGINE_TIMING)/report.json
 	signoff run signoff/doa_top-eco1.toml -D engine_signoff=$(ECO1_ENGINE_TIMING) --only $(TIMING_GROUPS) -j $(THREADS) \
 	  --out $(ECO1_TOP_TIMING)

@@ -32,6 +32,8 @@ def main():
     parser.add_argument("--stamps", required=True, type=Path, help="record of the stamp check, which must have passed")
     parser.add_argument("--revision", nargs="+", metavar=("NAME", "PATCH"), help="ECO revision and its patches")
     parser.add_argument("--frozen", type=Path, help="the frozen level's database, which the ECO started from")
+    parser.add_argument("--start", nargs=2, metavar=("REVISION", "DATABASE"),
+                        help="the revision and database that a later ECO started from, in place of --frozen")
     arguments = parser.parse_args()
 
     # Take the commit from the stamp check
@@ -52,19 +54,25 @@ def main():
     if not report.is_file():
         sys.exit(f"FAIL {report} is missing")
 
-    # Name the ECO's patches and its frozen start
+    # Name the ECO's patches and its start
     revision = []
-    if bool(arguments.revision) != bool(arguments.frozen):
-        sys.exit("FAIL an ECO revision needs both --revision and --frozen")
+    if arguments.frozen and arguments.start:
+        sys.exit("FAIL give --frozen or --start, not both")
+    start = Path(arguments.start[1]) if arguments.start else arguments.frozen
+    if bool(arguments.revision) != bool(start):
+        sys.exit("FAIL an ECO revision needs both --revision and its start (--frozen or --start)")
     if arguments.revision:
         name, *patches = arguments.revision
         if not patches:
             sys.exit(f"FAIL revision {name} names no patch")
-        for needed in [Path(patch) for patch in patches] + [arguments.frozen]:
+        for needed in [Path(patch) for patch in patches] + [start]:
             if not needed.is_file():
                 sys.exit(f"FAIL {needed} is missing")
-        revision = [f"# revision\t{name}\t" + "\t".join(f"{patch} {digest(Path(patch))}" for patch in patches),
-                    f"# frozen start\t{arguments.frozen} {digest(arguments.frozen)}"]
+        revision = [f"# revision\t{name}\t" + "\t".join(f"{patch} {digest(Path(patch))}" for patch in patches)]
+        if arguments.frozen:
+            revision.append(f"# frozen start\t{start} {digest(start)}")
+        else:
+            revision.append(f"# start\t{arguments.start[0]}\t{start} {digest(start)}")
 
     # Hash every file but the manifest
     manifest = arguments.folder / "manifest.tsv"
@@ -79,7 +87,7 @@ def main():
         print(f"hashing {path}")
         lines.append(f"{path.relative_to(arguments.folder)}\t{path.stat().st_size}\t{digest(path)}")
     manifest.write_text("\n".join(lines) + "\n")
-    started = f"revision {arguments.revision[0]} from {arguments.frozen}, " if arguments.revision else ""
+    started = f"revision {arguments.revision[0]} from {start}, " if arguments.revision else ""
     print(f"{manifest}: {len(files)} files, {arguments.product}, sign-off {arguments.signoff[0]}, {started}run {arguments.run}, "
           f"commit {commit[:12]}, stamped inputs {record['stamped inputs']}, tree {state}")
     return 0
