@@ -253,3 +253,14 @@ print-eco3-checks:
 	@echo $(ECO3_CHECKS)
 
 .PHONY: print-eco2-checks print-eco3-checks
+
+# Release run of release 1.3
+# Name the run (RELEASE_RUN) for the hand-off's manifests and run 029's
+# sign-off report folder (RELEASE12_REPORTS), which may be absent.
+RELEASE_RUN ?=
+RELEASE12_REPORTS ?= $(BUILD)/run029/signoff
+
+release-13:
+	BUILD=$(BUILD) THREADS=$(THREADS) RELEASE_RUN=$(RELEASE_RUN) RECHECK_REPORTS=$(RELEASE12_REPORTS) bash flow/eco/release13.sh
+
+.PHONY: release-13
