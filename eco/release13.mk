@@ -20,8 +20,9 @@ timing-top-eco1: $(ECO_TOP)/final.def $(ECO_TOP)/final.spef
 .PHONY: timing-engine-eco1 timing-top-eco1
 
 # Own checks of a revision
-# The checks read the revision's netlists, DEFs and sign-off runs as files,
-# so that none of them starts the layout. $(1) is the revision, $(2) its
+# The checks name as prerequisites only built files that no rule makes
+# (netlists, DEFs, parasitics) and read the rest, such as the engine's
+# abstract, without naming them, so that none of them starts the layout. $(1) is the revision, $(2) its
 # folder, $(3) its engine's folder, $(4) its top's folder, $(5) and $(6) its
 # engine's and top's sign-off runs, $(7) the bench run whose workload log
 # gives its cell time and $(8) that log.
@@ -73,11 +74,11 @@ $(1)-slvt-broken: $(3)/final.v $(4)/final.v
 	@echo "$(1)-slvt-broken: the share failed, as it must"
 
 # Channels between the engines of the routed top
-$(1)-channels: $(4)/final.def $(3)/doa_engine.lef
+$(1)-channels: $(4)/final.def
 	$$(PYTHON) flow/checks/channels.py $(4)/final.def $(3)/doa_engine.lef
 
 # Check that the channels fail with u_engine1 moved 6 um east
-$(1)-channels-broken: $(4)/final.def $(3)/doa_engine.lef
+$(1)-channels-broken: $(4)/final.def
 	@mkdir -p $(2)/channels_broken
 	$$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  text, count = re.subn(r"(- u_engine1 doa_engine \+ \w+ \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 6000), text); \
@@ -178,22 +179,22 @@ eco3-goals-broken:
 # Spare-cell list of each level
 # eco2's lists place every spare, and eco3's also give the spares that its
 # change used, as its patch names them and its netlist shows them rewired.
+# A list is written afresh each time, in a second, and names none of the
+# layout's files as a prerequisite, so that it never starts the layout.
 SPARE_LIST = $(PYTHON) flow/eco/spare_list.py
 SPARE_LIST_FILE := spare_list.tsv
 
-$(ECO2_ENGINE)/$(SPARE_LIST_FILE): $(ECO2_ENGINE)/spares.tcl $(ECO2_ENGINE)/final.def flow/eco/spare_list.py
+$(ECO2_ENGINE)/$(SPARE_LIST_FILE): FORCE
 	$(SPARE_LIST) --level engine --spares $(ECO2_ENGINE)/spares.tcl --def $(ECO2_ENGINE)/final.def --out $@
 
-$(ECO2_TOP)/$(SPARE_LIST_FILE): $(ECO2_TOP)/spares.tcl $(ECO2_TOP)/final.def flow/eco/spare_list.py
+$(ECO2_TOP)/$(SPARE_LIST_FILE): FORCE
 	$(SPARE_LIST) --level top --spares $(ECO2_TOP)/spares.tcl --def $(ECO2_TOP)/final.def --out $@
 
-$(ECO3_ENGINE)/$(SPARE_LIST_FILE): $(ECO2_ENGINE)/spares.tcl $(ECO3_ENGINE)/final.def $(ECO3_ENGINE)/patch.json \
-                                   $(ECO2_ENGINE)/final.v $(ECO3_ENGINE)/final.v flow/eco/spare_list.py
+$(ECO3_ENGINE)/$(SPARE_LIST_FILE): FORCE
 	$(SPARE_LIST) --level engine --spares $(ECO2_ENGINE)/spares.tcl --def $(ECO3_ENGINE)/final.def \
 	  --patch $(ECO3_ENGINE)/patch.json --start-netlist $(ECO2_ENGINE)/final.v --netlist $(ECO3_ENGINE)/final.v --out $@
 
-$(ECO3_TOP)/$(SPARE_LIST_FILE): $(ECO2_TOP)/spares.tcl $(ECO3_TOP)/final.def $(ECO3_TOP)/patch.json \
-                                $(ECO2_TOP)/final.v $(ECO3_TOP)/final.v flow/eco/spare_list.py
+$(ECO3_TOP)/$(SPARE_LIST_FILE): FORCE
 	$(SPARE_LIST) --level top --spares $(ECO2_TOP)/spares.tcl --def $(ECO3_TOP)/final.def \
 	  --patch $(ECO3_TOP)/patch.json --start-netlist $(ECO2_TOP)/final.v --netlist $(ECO3_TOP)/final.v --out $@
 
