@@ -9,14 +9,18 @@
 # The chains start as soon as their engine is built, and the builds of the
 # later revisions, the timing baseline and the own checks run beside them.
 #
-# Time estimate, from run 029's steps: builds of all four revisions about
-# 35 min (frozen 9 min, eco1 7 min, eco2 8 min, eco3 10 min), an engine
-# sign-off 2.5 to 3 h and a top sign-off 1.75 h, so a chain takes 4.25 to
-# 4.75 h. With run 029's reports absent, eco1's chain starts at about 18 min,
-# eco2's at 27 min and eco3's at 37 min, and eco3's chain ends at about 5.4 h.
-# Its own checks (15 min), the goals (1 min) and the hand-off of eco3 with its
-# damaged copies (40 min) follow, so the run takes about 6.3 h. eco1's chain
-# is never the last, so the run takes no longer where run 029's reports stand.
+# Time estimate, from run 029's steps and the timing runs of eco1: the frozen
+# design builds in about 9 min and eco1 in 7 min, eco2's engine in 5 min
+# (with eco1's flat timing) and its top in 4 min, and eco3's sources,
+# synthesis and engine in about 12 min. An engine sign-off takes 2.5 to 3 h
+# and a top sign-off 1.75 h, so a chain takes 4.25 to 4.75 h. With run 029's
+# reports absent, eco1's chain starts at about 17 min, eco2's at 23 min and
+# eco3's at 40 min, and eco3's chain ends at 4.9 to 5.5 h. eco1's timing
+# baseline (12 min and 4 min) and the own checks run beside the chains. The
+# goals (1 min) and the hand-off of eco3 with its damaged copies (about
+# 40 min, as in run 030) follow, so the run takes 5.6 to 6.2 h. eco1's chain
+# is never the last, so the run takes no longer where run 029's reports
+# stand.
 set -u
 
 build=${BUILD:-build}
@@ -68,15 +72,20 @@ frozen_held=(-o "$build/engine_be/final.odb" -o "$build/engine_be/final.gds" -o 
              -o "$build/engine_be/doa_engine_ss.lib" -o "$build/engine_be/doa_engine_tt.lib"
              -o "$build/engine_be/doa_engine_ff.lib" -o "$build/engine_be/final.png" -o "$build/engine_be/clock_tree.png"
              -o "$build/top/final.odb" -o "$build/top/final.gds")
-revision_held() {
+engine_held() {
     echo -o "$build/$1/engine_be/final.odb" -o "$build/$1/engine_be/final.gds" -o "$build/$1/engine_be/doa_engine.lef" \
          -o "$build/$1/engine_be/doa_engine_ss.lib" -o "$build/$1/engine_be/doa_engine_tt.lib" \
-         -o "$build/$1/engine_be/doa_engine_ff.lib" -o "$build/$1/top/final.odb" -o "$build/$1/top/final.gds"
+         -o "$build/$1/engine_be/doa_engine_ff.lib"
 }
-eco1_held=("${frozen_held[@]}" $(revision_held eco1) -o "$build/eco1/source.stamp" -o "$build/eco1/engine_be/patch.tcl"
-           -o "$build/eco1/top/patch.tcl")
-eco2_held=("${eco1_held[@]}" -o "$build/eco1/top/flat_timing.ff.rpt" $(revision_held eco2))
-eco3_held=("${eco2_held[@]}" $(revision_held eco3) -o "$build/eco3/source.stamp")
+top_held() {
+    echo -o "$build/$1/top/final.odb" -o "$build/$1/top/final.gds"
+}
+eco1_held=("${frozen_held[@]}" $(engine_held eco1) $(top_held eco1) -o "$build/eco1/source.stamp"
+           -o "$build/eco1/engine_be/patch.tcl" -o "$build/eco1/top/patch.tcl")
+eco2_engine_held=("${eco1_held[@]}" -o "$build/eco1/top/flat_timing.ff.rpt" $(engine_held eco2))
+eco2_held=("${eco2_engine_held[@]}" $(top_held eco2))
+eco3_synth_held=(-o "$build/eco3/source.stamp" -o "$build/eco3/synth/engine/doa_engine.v" -o "$build/eco3/synth/top/doa_top.v")
+eco3_held=("${eco2_held[@]}" "${eco3_synth_held[@]}" $(engine_held eco3) $(top_held eco3))
 release=(SIGNOFF_FLAGS="--release -j 4" THREADS="$threads")
 
 # Sign off one revision, its engine and then its top
@@ -100,6 +109,10 @@ chain() {
     fi
 }
 
+# Synthesize eco3's sources, which read no layout
+run build-eco3-synth make eco3-synth THREADS="$threads" &
+eco3_synth=$!
+
 # Build the frozen design and eco1
 run build-frozen make route-engine final-top THREADS="$threads"
 frozen=$?
@@ -111,6 +124,7 @@ else
     eco1=1
 fi
 if [ $eco1 != 0 ]; then
+    wait $eco3_synth
     echo "release13: nothing later can be built"
     column -t -s $'\t' "$table"
     exit 1
@@ -145,22 +159,31 @@ fi
 baseline=$!
 
 # Build eco2 and eco3, each chain starting once its engine is built
+# eco3's engine needs only eco2's engine, so it is built before eco2's top,
+# and eco3's sources are synthesized beside the layouts from the start.
 if run build-eco2-engine make "${eco1_held[@]}" eco2-engine THREADS="$threads"; then
     chain eco2 signoff-engine-eco2 signoff-top-eco2 print-eco2-checks "${eco2_held[@]}" &
     chains+=($!)
-    run build-eco2-top make "${eco2_held[@]}" -o "$build/eco2/engine_be/final.odb" eco2-top THREADS="$threads"
+    wait $eco3_synth
+    if built build-eco3-synth \
+       && run build-eco3-engine make "${eco2_engine_held[@]}" "${eco3_synth_held[@]}" eco3-engine THREADS="$threads"; then
+        chain eco3 signoff-engine-eco3 signoff-top-eco3 print-eco3-checks "${eco3_held[@]}" &
+        chains+=($!)
+    else
+        grep -q "^build-eco3-engine"$'\t' "$table" || skip build-eco3-engine "eco3's sources were not synthesized"
+        skip signoff-engine-eco3 "eco3's engine was not built"
+    fi
+    run build-eco2-top make "${eco2_engine_held[@]}" eco2-top THREADS="$threads"
 else
-    skip build-eco2-top "eco2's engine was not built"
-    skip signoff-engine-eco2 "eco2's engine was not built"
-fi
-if built build-eco2-top && run build-eco3-engine make "${eco2_held[@]}" eco3-engine THREADS="$threads"; then
-    chain eco3 signoff-engine-eco3 signoff-top-eco3 print-eco3-checks "${eco3_held[@]}" &
-    chains+=($!)
-    run build-eco3-top make "${eco3_held[@]}" eco3-top THREADS="$threads"
-else
-    grep -q "^build-eco3-engine"$'\t' "$table" || skip build-eco3-engine "eco2 was not built"
-    skip build-eco3-top "eco3's engine was not built"
+    wait $eco3_synth
+    skip build-eco3-engine "eco2's engine was not built"
     skip signoff-engine-eco3 "eco3's engine was not built"
+    skip build-eco2-top "eco2's engine was not built"
+fi
+if built build-eco2-top && built build-eco3-engine; then
+    run build-eco3-top make "${eco2_held[@]}" "${eco3_synth_held[@]}" $(engine_held eco3) eco3-top THREADS="$threads"
+else
+    skip build-eco3-top "eco2's top or eco3's engine was not built"
 fi
 
 # Hold both revisions near eco1 once every run has ended
@@ -168,8 +191,10 @@ wait $recheck $baseline "${chains[@]}"
 run goals make eco2-goals eco2-goals-broken eco3-goals eco3-goals-broken
 
 # Hand off eco3 and damage its copies
-if run handoff-eco3 make "${eco3_held[@]}" handoff REVISION=eco3 HANDOFF_RUN="$run_name" THREADS="$threads"; then
-    run handoff-broken-eco3 make "${eco3_held[@]}" handoff-broken REVISION=eco3 THREADS="$threads"
+# Nothing is held here, because the stamp check reads the plan that make
+# prints for the whole chain, and every other make has ended.
+if run handoff-eco3 make handoff REVISION=eco3 HANDOFF_RUN="$run_name" THREADS="$threads"; then
+    run handoff-broken-eco3 make handoff-broken REVISION=eco3 THREADS="$threads"
 else
     skip handoff-broken-eco3 "the hand-off failed"
 fi
