@@ -265,3 +265,6 @@ release-13:
 	BUILD=$(BUILD) THREADS=$(THREADS) RELEASE_RUN=$(RELEASE_RUN) RECHECK_REPORTS=$(RELEASE12_REPORTS) bash flow/eco/release13.sh
 
 .PHONY: release-13
+
+# The spare-cell list's cases run with the checks beyond CI
+CHECKS_MORE += spare-list-test+spare-list-test-broken
