@@ -22,10 +22,10 @@ timing-top-eco1: $(ECO_TOP)/final.def $(ECO_TOP)/final.spef
 # Own checks of a revision
 # The checks name as prerequisites only built files that no rule makes
 # (netlists, DEFs, parasitics) and read the rest, such as the engine's
-# abstract, without naming them, so that none of them starts the layout. $(1) is the revision, $(2) its
-# folder, $(3) its engine's folder, $(4) its top's folder, $(5) and $(6) its
-# engine's and top's sign-off runs, $(7) the bench run whose workload log
-# gives its cell time and $(8) that log.
+# abstract, without naming them, so that none of them starts the layout.
+# $(1) is the revision, $(2) its folder, $(3) its engine's folder, $(4) its
+# top's folder, $(5) and $(6) its engine's and top's sign-off runs, $(7) the
+# bench run whose workload log gives its cell time and $(8) that log.
 define revision_checks
 
 # Scan shift through every chain of both levels
