@@ -245,7 +245,7 @@ ECO2_CHECKS = eco2-scan-sim eco2-scan-sim-broken eco2-flat-timing eco2-flat-timi
               spare-list-eco2 spare-list-test spare-list-test-broken
 ECO3_CHECKS = eco3-scan-sim eco3-scan-sim-broken eco3-flat-timing eco3-flat-timing-broken eco3-ir eco3-ir-broken \
               eco3-slvt eco3-slvt-broken eco3-channels eco3-channels-broken eco3-cell-cycles eco3-cell-cycles-broken \
-              eco3-reset-sim eco3-standby-sim spare-list-eco3
+              eco3-reset-sim eco3-reset-sim-broken eco3-standby-sim eco3-standby-sim-broken spare-list-eco3
 
 print-eco2-checks:
 	@echo $(ECO2_CHECKS)
