@@ -9,9 +9,16 @@ import sys
 LINE = re.compile(r"^(\w+)\s+(ss|ff)\s+setup WNS\s+(-?[\d.]+) ps\s+hold WNS\s+(-?[\d.]+) ps\s*$")
 
 
+def read_text(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        raise SystemExit("eco_goals: FAIL, %s cannot be read (%s)" % (path, error.strerror))
+
+
 def level_slacks(path):
-    with open(path) as handle:
-        figures = json.load(handle)["figures"]
+    figures = json.loads(read_text(path)).get("figures", {})
     missing = [key for key in ("setup_slack_ns", "hold_slack_ns") if key not in figures]
     if missing:
         raise SystemExit("eco_goals: FAIL, %s has no %s" % (path, ", ".join(missing)))
@@ -23,16 +30,15 @@ def flat_slacks(ss_path, ff_path):
     worst = {}
     for path, corner, kind in ((ss_path, "ss", "setup"), (ff_path, "ff", "hold")):
         values = []
-        with open(path) as handle:
-            for line in handle:
-                if not line.strip():
-                    continue
-                match = LINE.match(line)
-                if not match:
-                    raise SystemExit("eco_goals: FAIL, unparsed line in %s: %s" % (path, line.rstrip()))
-                if match.group(2) != corner:
-                    raise SystemExit("eco_goals: FAIL, %s holds corner %s" % (path, match.group(2)))
-                values.append(float(match.group(3) if kind == "setup" else match.group(4)))
+        for line in read_text(path).splitlines():
+            if not line.strip():
+                continue
+            match = LINE.match(line)
+            if not match:
+                raise SystemExit("eco_goals: FAIL, unparsed line in %s: %s" % (path, line.rstrip()))
+            if match.group(2) != corner:
+                raise SystemExit("eco_goals: FAIL, %s holds corner %s" % (path, match.group(2)))
+            values.append(float(match.group(3) if kind == "setup" else match.group(4)))
         if len(values) != 3:
             raise SystemExit("eco_goals: FAIL, %s holds %d modes, not 3" % (path, len(values)))
         worst[kind] = min(values)
