@@ -220,13 +220,14 @@ spare-list-test:
 	@echo "spare-list-test: both lists equal the expected rows"
 
 # Check that the list fails on each damaged case
-SPARE_BROKEN_CASES := unlisted unused kept unplaced resized cut
+SPARE_BROKEN_CASES := unlisted unused kept unplaced resized cut untied
 spare_message_unlisted := spare_g01_xor2 is rewired in .*, but .* does not list it
 spare_message_unused := lists spare_g00_nand2 as used, but its pins in .* are as in the start
 spare_message_kept := spare_g01_flop0 is renamed to .* still holds spare_g01_flop0
 spare_message_unplaced := spare_g01_inv0 is not placed in
 spare_message_resized := spare_g00_xor2 is a XOR2xp5_ASAP7_75t_R in .*, the plan made it a XOR2x1_ASAP7_75t_R
 spare_message_cut := eco3.def ends inside its COMPONENTS section
+spare_message_untied := freed cell _101_ is tied to the tie cells of 0 groups
 
 spare-list-test-broken:
 	@mkdir -p $(SPARE_TEST)

@@ -61,9 +61,12 @@ def revision_pins(case):
     return pins
 
 
-def netlist(pins):
+def netlist(pins, freed):
     lines = [f"// {MARK}", "module doa_engine (clk);", " input clk;", " wire spare_g00_low;", " wire spare_g01_low;", ""]
     lines.append(" NAND2x1_ASAP7_75t_R _100_ (.A(_000001_),\n    .B(_000002_),\n    .Y(_000020_));")
+    # eco3 frees _101_, tying its input to the nearest group's tie
+    lines.append(" INVx1_ASAP7_75t_R _101_ (.A(spare_g01_low));" if freed
+                 else " INVx1_ASAP7_75t_R _101_ (.A(_000003_),\n    .Y(_000021_));")
     for name, (master, connections) in pins.items():
         instance = f"\\{name} " if "[" in name else name
         text = ",\n    ".join(f".{pin}({net})" for pin, net in connections.items())
@@ -75,7 +78,7 @@ def netlist(pins):
 def layout(case, renamed):
     lines = [f"# {MARK}", "VERSION 5.8 ;", "DESIGN doa_engine ;", f"UNITS DISTANCE MICRONS {UNITS} ;",
              "DIEAREA ( 0 0 ) ( 60000 40000 ) ;"]
-    components = [("_100_", "NAND2x1_ASAP7_75t_R", 5.0, 5.0)]
+    components = [("_100_", "NAND2x1_ASAP7_75t_R", 5.0, 5.0), ("_101_", "INVx1_ASAP7_75t_R", 38.0, 24.0)]
     for _, name, function, master, _, _, x, y in spare_cells():
         if renamed and name == "spare_g01_flop0":
             name = RENAMED.replace("[", "\\[").replace("]", "\\]")
@@ -96,7 +99,7 @@ def layout(case, renamed):
 def patch(case):
     gates = {"spare_g00_nand2": {"function": "NAND2", "output": "wake_terminal", "distance_um": 3.2}}
     flops = {REGISTER: {"spare": "spare_g01_flop0", "renamed": RENAMED}}
-    return json.dumps({"generated_by": MARK, "spare_gates": gates, "spare_flops": flops, "freed": []}, indent=1) + "\n"
+    return json.dumps({"generated_by": MARK, "spare_gates": gates, "spare_flops": flops, "freed": ["_101_"]}, indent=1) + "\n"
 
 
 def expected(with_use):
@@ -108,17 +111,19 @@ def expected(with_use):
         if with_use and name == "spare_g01_flop0":
             now, use = RENAMED, f"eco3 register {REGISTER}"
         lines.append(f"{name}\t{now}\t{function}\t{master}\t{group}\t{x:.3f}\t{y:.3f}\t{use}")
+    if with_use:
+        lines.append("_101_\t_101_\tfreed\tINVx1_ASAP7_75t_R\tspare_g01\t38.000\t24.000\tfree, freed by eco3")
     return "\n".join(lines) + "\n"
 
 
-CASES = ["used", "unlisted", "unused", "kept", "unplaced", "resized", "cut"]
+CASES = ["used", "unlisted", "unused", "kept", "unplaced", "resized", "cut", "untied"]
 
 
 def write(folder):
     for case in CASES:
         path = os.path.join(folder, case)
         os.makedirs(path, exist_ok=True)
-        files = {"spares.tcl": plan(), "eco2.v": netlist(revision_pins("start")), "eco3.v": netlist(revision_pins(case)),
+        files = {"spares.tcl": plan(), "eco2.v": netlist(revision_pins("start"), False), "eco3.v": netlist(revision_pins(case), case != "untied"),
                  "eco3.def": layout(case, True), "patch.json": patch(case)}
         if case == "used":
             files["eco2.def"] = layout(case, False)

@@ -7,6 +7,7 @@ module doa_engine (clk);
  NAND2x1_ASAP7_75t_R _100_ (.A(_000001_),
     .B(_000002_),
     .Y(_000020_));
+ INVx1_ASAP7_75t_R _101_ (.A(spare_g01_low));
  INVx1_ASAP7_75t_R spare_g00_inv0 (.A(spare_g00_low));
  NAND2x1_ASAP7_75t_R spare_g00_nand2 (.A(_000020_),
     .B(_000021_),
