@@ -355,24 +355,40 @@ def main():
             return flops[name] + "/QN"
         return name
 
-    for cell in cells:
-        spots = []
-        for source in cell["inputs"].values():
-            if source[0] == "register":
-                spots.append(spare_places[flops[source[1]]])
-            else:
-                spots += place_of(source) or []
-        for net, ref in drives.items():
-            if ref == ("net", cell["output"]):
-                spots += anchors[net]
-        for (load, pin), ref in moves.items():
-            if ref == ("net", cell["output"]) and load in places:
-                spots.append(places[load])
-        if not spots:
-            raise SystemExit("new cell for %s connects to nothing placed" % cell["source"])
-        x = sum(p[0] for p in spots) / len(spots)
-        y = sum(p[1] for p in spots) / len(spots)
-        cell["spare"], cell["distance"] = nearest(cell["family"], x, y, cell)
+    # A cell that reads and drives only other new cells waits until one of
+    # them has its spare
+    produced = {}
+    waiting = list(cells)
+    while waiting:
+        left = []
+        for cell in waiting:
+            spots = []
+            for source in cell["inputs"].values():
+                if source[0] == "register":
+                    spots.append(spare_places[flops[source[1]]])
+                elif source[1] in produced:
+                    spots.append(produced[source[1]])
+                else:
+                    spots += place_of(source) or []
+            for net, ref in drives.items():
+                if ref == ("net", cell["output"]):
+                    spots += anchors[net]
+            for (load, pin), ref in moves.items():
+                if ref == ("net", cell["output"]) and load in places:
+                    spots.append(places[load])
+            for other in cells:
+                if other.get("spare") and ("net", cell["output"]) in other["inputs"].values():
+                    spots.append(spare_places[other["spare"]])
+            if not spots:
+                left.append(cell)
+                continue
+            x = sum(p[0] for p in spots) / len(spots)
+            y = sum(p[1] for p in spots) / len(spots)
+            cell["spare"], cell["distance"] = nearest(cell["family"], x, y, cell)
+            produced[cell["output"]] = spare_places[cell["spare"]]
+        if len(left) == len(waiting):
+            raise SystemExit("new cell for %s connects to nothing placed" % left[0]["source"])
+        waiting = left
 
     # A start net that several new cells read gets a spare buffer beside its
     # driver, so that the driver sees one short stub and the start's paths
