@@ -1217,21 +1217,23 @@ either level's own, so the flops are kept off the leaves that matter:
   buffer or a clock gate is not used, because a stub on it would move every
   leaf below.
 * A leaf is used only if every sink has at least 15 ps of hold slack at
-  ``D`` and ``SI``. Ungated leaves are preferred, then the leaf nearest to
-  the flop.
+  ``D`` and ``SI``, and only if no clock gate drives it. A spare behind a
+  clock gate holds its state while the gate is off, so equivalence could
+  not show that its next state is its tied input. A flop with no such leaf
+  within its reach looks twice as far.
 * The flop's pin may move the leaf's earliest arrival (the fast corner's),
   the largest at any sink, from placement-estimated wires, by
   under 1 ps. Where no leaf near the flop meets that, the leaf that moves
   least is taken if it is under 4 ps, and the stage's report lists it.
 * The spares are divided among the chains so that the chains end within
   one flop of each other, a longer chain taking fewer, and no chain flop
-  takes two spares. In the engine no leaf takes two spares. The spine has
-  few leaves near some of its groups, so in the top a group's two flops may
-  share a leaf, and may go one after the other before one chain flop. The
-  eastmost group has a single leaf within reach that its sinks' hold
-  allows, so the top's limit is 5 ps, which still leaves 10 ps of hold at
-  every sink. Each used leaf's change with all its spares is measured
-  again, at every sink, and must stay under the limit.
+  takes two spares. A group's two flops may share a leaf, and may go one
+  after the other before one chain flop. The registers near the spine's
+  east end are all behind clock gates, so the nearest ungated leaves lie 45
+  to 85 um from the last two groups, and the top's limit is 9 ps, which
+  still leaves 6 ps of hold at every sink. Each used leaf's change with all
+  its spares is measured again, at every sink, and must stay under the
+  limit.
 * In ``shift``, a spare's ``SI`` or the next flop's ``SI`` with less than
   10 ps of hold gets an ``HB1xp67`` delay cell, named ``spare_hold<N>``. A
   level may use at most 8. Hold repair touches nothing else.
@@ -1263,7 +1265,7 @@ either level's own, so the flops are kept off the leaves that matter:
      - hold under 25 ps to an engine pin
    * - arrival change at the leaf
      - under 1 ps, at most 4 ps
-     - under 1 ps, at most 5 ps
+     - under 1 ps, at most 9 ps
    * - delay cells on the spares' scan links
      - at most 8, at 10 ps
      - at most 8, at 10 ps

@@ -12,6 +12,42 @@ synth = "$build/eco3/synth/engine/doa_engine.v"
 def = "$build/eco3/engine_be/final.def"
 gds = "$build/eco3/engine_be/final.gds"
 
+# The start is eco2 of the same run. Only connections change: the base
+# layers keep every cell, fill included, in its place, and M1 keeps its
+# wires, since the change is routed on M2 to M6 and the engine has nothing
+# above M6.
+[frozen]
+start = "$build/eco2/engine_be/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["V0", "M1", "M7", "V7", "M8", "V8", "M9"]
+
+# Within 5 ps of eco1's sign-off (run 029: setup +25.0 ps, hold +11.7 ps),
+# so that eco2 and eco3 together lose no more than that
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0200
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0067
+
+# A metal-only change adds, removes, moves and resizes no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/doa_engine.func.sdc"]

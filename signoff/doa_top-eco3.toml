@@ -13,6 +13,43 @@ synth = "$build/eco3/synth/top/doa_top.v"
 def = "$build/eco3/top/final.def"
 gds = "$build/eco3/top/final.gds"
 
+# The start is eco2 of the same run. Only connections change: the base
+# layers keep every cell, fill included, in its place, and the layers that
+# the change does not route on keep their wires. The spare flops that the
+# change uses take the names of their registers, so that equivalence pairs
+# them, and the renamed cells keep their masters and places.
+[frozen]
+start = "$build/eco2/top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["V0", "M1", "V7", "M8", "V8", "M9"]
+
+# Within 5 ps of eco1's sign-off (run 029: setup +36.6 ps, hold +5.2 ps),
+# so that eco2 and eco3 together lose no more than that
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0315
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0002
+
+# A metal-only change adds, removes, moves and resizes no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/doa_top.func.sdc"]
