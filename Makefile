@@ -493,14 +493,14 @@ MEMORY_MODELS = $(wildcard sim/models/*.sv)
 standby-sim: $(TOP_NETLIST)
 	@mkdir -p $(GATESIM_DIR)/standby
 	$(PYTHON) tests/standby/engine_state.py --design designs/doa_engine.json --out $(GATESIM_DIR)/standby/engine_state.svh
-	$(PYTHON) tests/standby/gate_netlist.py $< --out $(GATESIM_DIR)/standby --bench $(ENGINE_SIM_FILES) tests/standby/standby_bench.sv
+	$(PYTHON) tests/standby/gate_netlist.py $< --out $(GATESIM_DIR)/standby --bench $(ENGINE_SIM_FILES) tests/standby/wake_check.sv tests/standby/standby_bench.sv
 	$(GATESIM) -f $(GATESIM_DIR)/standby/files.f --top standby_bench --seed $(GATESIM_SEED) > $(GATESIM_DIR)/standby/standby.log 2>&1 || { grep -v warning $(GATESIM_DIR)/standby/standby.log | tail -40; exit 1; }
 	grep -v warning $(GATESIM_DIR)/standby/standby.log | tail -8
 	grep -q '^standby: PASS' $(GATESIM_DIR)/standby/standby.log
 
 reset-sim: $(TOP_NETLIST)
 	@mkdir -p $(GATESIM_DIR)/reset
-	$(PYTHON) tests/standby/gate_netlist.py $< --out $(GATESIM_DIR)/reset --bench tests/reset_known/engine_unknown.sv tests/reset_known/reset_bench.sv
+	$(PYTHON) tests/standby/gate_netlist.py $< --out $(GATESIM_DIR)/reset --bench tests/reset_known/engine_unknown.sv tests/standby/wake_check.sv tests/reset_known/reset_bench.sv
 	$(GATESIM) -f $(GATESIM_DIR)/reset/files.f --top reset_bench --seed $(GATESIM_SEED) > $(GATESIM_DIR)/reset/reset.log 2>&1 || { tail -30 $(GATESIM_DIR)/reset/reset.log; exit 1; }
 	tail -4 $(GATESIM_DIR)/reset/reset.log
 	grep -q '^reset: PASS' $(GATESIM_DIR)/reset/reset.log
@@ -628,6 +628,7 @@ flat-timing: $(TOP)/final.odb $(ENGINE_BE)/final.odb
 include eco/eco.mk
 include eco/eco2.mk
 include eco/metal.mk
+include eco/verify13.mk
 
 # Hand-off views of both levels
 # The views are taken from the routed databases and the sign-off runs as they

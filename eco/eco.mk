@@ -181,14 +181,14 @@ eco-scan-sim: $(ECO_ENGINE)/final.v $(ECO_TOP)/final.v
 eco-standby-sim: $(ECO_TOP)/final.v $(ECO_SOURCE)/applied
 	@mkdir -p $(ECO_GATESIM)/standby
 	$(PYTHON) tests/standby/engine_state.py --design designs/doa_engine-eco1.json --out $(ECO_GATESIM)/standby/engine_state.svh
-	$(PYTHON) tests/standby/gate_netlist.py $< --out $(ECO_GATESIM)/standby --bench $(ECO_ENGINE_SIM_FILES) tests/standby/standby_bench.sv
+	$(PYTHON) tests/standby/gate_netlist.py $< --out $(ECO_GATESIM)/standby --bench $(ECO_ENGINE_SIM_FILES) tests/standby/wake_check.sv tests/standby/standby_bench.sv
 	$(GATESIM) -f $(ECO_GATESIM)/standby/files.f --top standby_bench --seed $(GATESIM_SEED) > $(ECO_GATESIM)/standby/standby.log 2>&1 || { grep -v warning $(ECO_GATESIM)/standby/standby.log | tail -40; exit 1; }
 	grep -v warning $(ECO_GATESIM)/standby/standby.log | tail -8
 	grep -q '^standby: PASS' $(ECO_GATESIM)/standby/standby.log
 
 eco-reset-sim: $(ECO_TOP)/final.v
 	@mkdir -p $(ECO_GATESIM)/reset
-	$(PYTHON) tests/standby/gate_netlist.py $< --out $(ECO_GATESIM)/reset --bench tests/reset_known/engine_unknown.sv tests/reset_known/reset_bench.sv
+	$(PYTHON) tests/standby/gate_netlist.py $< --out $(ECO_GATESIM)/reset --bench tests/reset_known/engine_unknown.sv tests/standby/wake_check.sv tests/reset_known/reset_bench.sv
 	$(GATESIM) -f $(ECO_GATESIM)/reset/files.f --top reset_bench --seed $(GATESIM_SEED) > $(ECO_GATESIM)/reset/reset.log 2>&1 || { tail -30 $(ECO_GATESIM)/reset/reset.log; exit 1; }
 	tail -4 $(ECO_GATESIM)/reset/reset.log
 	grep -q '^reset: PASS' $(ECO_GATESIM)/reset/reset.log

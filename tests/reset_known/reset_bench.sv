@@ -1,7 +1,9 @@
 // Four-state reset testbench
 `timescale 1ns/1ps
 
-module reset_bench;
+module reset_bench #(
+  parameter int WAKE_CYCLES = 16
+);
 
   localparam real PERIOD = 0.943;
 
@@ -41,7 +43,50 @@ module reset_bench;
     .scan_out(scan_out)
   );
 
+  `include "clamp_probe.svh"
+
   always #(PERIOD / 2) clk = ~clk;
+
+  // Engine resets and clamps at every edge of each engine clock
+  bit wake_checking = 1'b0;
+  wire [7:0] engine_reset = {dut.u_engine7.rst, dut.u_engine6.rst, dut.u_engine5.rst, dut.u_engine4.rst,
+                             dut.u_engine3.rst, dut.u_engine2.rst, dut.u_engine1.rst, dut.u_engine0.rst};
+
+  wake_check #(
+    .WAKE_CYCLES(WAKE_CYCLES),
+    .NAME("reset")
+  ) u_wake_check (
+    .clk(clk),
+    .checking(wake_checking),
+    .pwr_ack(pwr_ack),
+    .engine_clock({dut.u_engine7.clk, dut.u_engine6.clk, dut.u_engine5.clk, dut.u_engine4.clk,
+                   dut.u_engine3.clk, dut.u_engine2.clk, dut.u_engine1.clk, dut.u_engine0.clk}),
+    .engine_reset(engine_reset),
+    .clamped_scan({clamped_scan[7], clamped_scan[6], clamped_scan[5], clamped_scan[4],
+                   clamped_scan[3], clamped_scan[2], clamped_scan[1], clamped_scan[0]})
+  );
+
+  // Drive every engine's scan outputs high, so that each clamp shows whether it is open
+  initial begin
+    force dut.u_engine0.scan_out = 4'hf;
+    force dut.u_engine1.scan_out = 4'hf;
+    force dut.u_engine2.scan_out = 4'hf;
+    force dut.u_engine3.scan_out = 4'hf;
+    force dut.u_engine4.scan_out = 4'hf;
+    force dut.u_engine5.scan_out = 4'hf;
+    force dut.u_engine6.scan_out = 4'hf;
+    force dut.u_engine7.scan_out = 4'hf;
+  end
+
+  // An engine out of reset passes its unknown outputs through the open clamps
+  function automatic bit engines_open();
+    for (int engine = 0; engine < 8; engine++) begin
+      if (engine_reset[engine] === 1'b0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   int cycle = 0;
   int errors = 0;
@@ -76,7 +121,7 @@ module reset_bench;
     end
 
     // tlast comes from a flop that the reset clears at the third edge
-    if (!in_reset || reset_edges >= 3) begin
+    if ((!in_reset || reset_edges >= 3) && !engines_open()) begin
       checked++;
       if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, pwr_ack})) begin
         fail($sformatf("control output unknown: tready %b tvalid %b tlast %b pwr_ack %b",
@@ -116,6 +161,20 @@ module reset_bench;
     s_axis_tvalid = 1'b0;
   endtask
 
+  // Wait for pwr_ack after a wake
+  task automatic wait_ack(input int limit);
+    int waited = 0;
+    while (pwr_ack !== 1'b1 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (pwr_ack !== 1'b1) begin
+      fail($sformatf("pwr_ack not high %0d cycles after the wake began", limit));
+    end else begin
+      $display("reset: cycle %0d, pwr_ack high", cycle);
+    end
+  endtask
+
   initial begin
     // Start from all unknown with rst_n low and every other input idle
     $display("reset: rst_n low from the start, every flop unknown");
@@ -126,6 +185,7 @@ module reset_bench;
     #(PERIOD * 0.1);
     in_reset = 1'b0;
     $display("reset: cycle %0d, reset released", cycle);
+    wake_checking = 1'b1;
     repeat (40) @(posedge clk);
 
     // Send a register packet, then reset with a beat held on the port
@@ -150,10 +210,35 @@ module reset_bench;
     chip_reset(4);
     repeat (40) @(posedge clk);
 
+    // Wake the engines in full, with their outputs unknown behind the clamps
+    $display("reset: cycle %0d, pwr_req high for a whole wake", cycle);
+    @(negedge clk);
+    pwr_req = 1'b1;
+    wait_ack(WAKE_CYCLES + 20);
+    repeat (20) @(posedge clk);
+
+    // Reset with the engines running and pwr_req held, which wakes them again
+    $display("reset: cycle %0d, reset in run with pwr_req high", cycle);
+    chip_reset(4);
+
+    // Reset in the middle of the wake that follows
+    repeat (WAKE_CYCLES / 2) @(posedge clk);
+    $display("reset: cycle %0d, reset in the wake", cycle);
+    chip_reset(4);
+    wait_ack(WAKE_CYCLES + 20);
+    repeat (20) @(posedge clk);
+
+    // Close the clamps again
+    @(negedge clk);
+    pwr_req = 1'b0;
+    chip_reset(4);
+    repeat (40) @(posedge clk);
+
     $display("reset: %0d checks of tready, tvalid, tlast and pwr_ack", checked);
     if (checked < 150) begin
       fail("too few checks");
     end
+    errors += u_wake_check.finish(16, 8);
     if (errors == 0) begin
       $display("reset: PASS");
     end else begin

@@ -46,6 +46,45 @@ def break_clamp(text, engine, pin, bit):
     sys.exit(f"gate_netlist: no AND2 clamp on {engine}.{pin}[{bit}] ({net})")
 
 
+def clamp_outputs(text, engine_count, pin, width):
+    """Output net of the clamp gate on each bit of one engine output, past repair buffers"""
+    loads = {}
+    for master, name, body in INSTANCE.findall(text):
+        for pin_name, net in pins_of(body).items():
+            if pin_name != "Y" and not net.startswith("{"):
+                loads.setdefault(net, []).append((master, pins_of(body)))
+    probes = []
+    for engine in range(engine_count):
+        nets = engine_nets(text, f"u_engine{engine}", pin)
+        if len(nets) != width:
+            sys.exit(f"gate_netlist: u_engine{engine}.{pin} has {len(nets)} bits, not {width}")
+        outputs = []
+        for bit, net in enumerate(nets):
+            found = None
+            for _ in range(8):
+                gates = loads.get(net, [])
+                clamps = [pins["Y"] for master, pins in gates if master.startswith("AND2")]
+                buffers = [pins["Y"] for master, pins in gates if master.startswith(("BUF", "HB"))]
+                if len(clamps) == 1 and not buffers:
+                    found = clamps[0]
+                    break
+                if len(buffers) != 1 or clamps:
+                    break
+                net = buffers[0]
+            if found is None:
+                sys.exit(f"gate_netlist: no single AND2 clamp on u_engine{engine}.{pin}[{bit}]")
+            outputs.append(found)
+        probes.append(outputs)
+    return probes
+
+
+def reference(net):
+    """Hierarchical name of a netlist net under the bench's dut"""
+    if net.startswith("\\"):
+        return f"dut.{net.strip()} "
+    return f"dut.{net}"
+
+
 def ungate_port(text, port, pin):
     """Drive an output port straight from one input of its gate"""
     for match in INSTANCE.finditer(text):
@@ -79,6 +118,9 @@ def main():
 
     # Map every threshold flavour onto the kit's RVT models
     text = re.sub(r"\b(\w+)_ASAP7_75t_(L|SL)\b", r"\1_ASAP7_75t_R", text)
+
+    # Find the clamp gates before a bad copy replaces one, so that the tap stays on its output
+    probes = clamp_outputs(text, 8, "scan_out", 4)
 
     # Make a bad copy on request
     if args.break_clamp:
@@ -125,6 +167,14 @@ def main():
                           f"else begin never++; if (report[1]) $display(\"  never known {kind} %s\", \"{label}\"); end\n")
         include.write("endfunction\n")
     print(f"gate_netlist: {len(flops)} always-on flops and {len(gates)} clock gates listed")
+
+    # Tap each engine's scan outputs behind their clamp gates
+    with open(os.path.join(args.out, "clamp_probe.svh"), "w") as include:
+        include.write("logic [3:0] clamped_scan [8];\n")
+        for engine, outputs in enumerate(probes):
+            bits = ", ".join(reference(net) for net in reversed(outputs))
+            include.write(f"assign clamped_scan[{engine}] = {{{bits}}};\n")
+    print(f"gate_netlist: clamp gates of {sum(len(outputs) for outputs in probes)} engine scan outputs tapped")
 
     # Write the file list
     kit = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/verilog/stdcell")

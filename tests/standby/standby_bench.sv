@@ -1,7 +1,9 @@
 // Four-state standby testbench
 `timescale 1ns/1ps
 
-module standby_bench;
+module standby_bench #(
+  parameter int WAKE_CYCLES = 16
+);
 
   localparam real PERIOD = 0.943;
   localparam int IN_LINES = 4096;
@@ -46,8 +48,38 @@ module standby_bench;
 
   `include "always_on.svh"
   `include "engine_state.svh"
+  `include "clamp_probe.svh"
 
   always #(PERIOD / 2) clk = ~clk;
+
+  // Engine resets and clamps at every edge of each engine clock
+  wake_check #(
+    .WAKE_CYCLES(WAKE_CYCLES),
+    .NAME("standby")
+  ) u_wake_check (
+    .clk(clk),
+    .checking(checking),
+    .pwr_ack(pwr_ack),
+    .engine_clock({dut.u_engine7.clk, dut.u_engine6.clk, dut.u_engine5.clk, dut.u_engine4.clk,
+                   dut.u_engine3.clk, dut.u_engine2.clk, dut.u_engine1.clk, dut.u_engine0.clk}),
+    .engine_reset({dut.u_engine7.rst, dut.u_engine6.rst, dut.u_engine5.rst, dut.u_engine4.rst,
+                   dut.u_engine3.rst, dut.u_engine2.rst, dut.u_engine1.rst, dut.u_engine0.rst}),
+    .clamped_scan({clamped_scan[7], clamped_scan[6], clamped_scan[5], clamped_scan[4],
+                   clamped_scan[3], clamped_scan[2], clamped_scan[1], clamped_scan[0]})
+  );
+
+  // Drive every engine's scan outputs high, so that each clamp shows whether it is open
+  // The engine's RTL ties them low, and scan_en stays low.
+  task automatic probe_clamps();
+    force dut.u_engine0.scan_out = 4'hf;
+    force dut.u_engine1.scan_out = 4'hf;
+    force dut.u_engine2.scan_out = 4'hf;
+    force dut.u_engine3.scan_out = 4'hf;
+    force dut.u_engine4.scan_out = 4'hf;
+    force dut.u_engine5.scan_out = 4'hf;
+    force dut.u_engine6.scan_out = 4'hf;
+    force dut.u_engine7.scan_out = 4'hf;
+  endtask
 
   int cycle = 0;
   int errors = 0;
@@ -248,6 +280,7 @@ module standby_bench;
 
   task automatic rail_up();
     restore_engines();
+    probe_clamps();
     rail_off = 1'b0;
     $display("standby: cycle %0d, VDD_AE on, engine state released (still unknown)", cycle);
   endtask
@@ -356,6 +389,7 @@ module standby_bench;
              ALWAYS_ON_FLOPS, ALWAYS_ON_GATES, never_known);
     $display("standby: %0d registers and %0d memory words of each engine forced unknown while off",
              ENGINE_REGISTERS, ENGINE_MEMORY_WORDS);
+    errors += u_wake_check.finish(16, 0);
     if (errors == 0) begin
       $display("standby: PASS");
     end else begin
