@@ -66,3 +66,16 @@ eco3-reset-sim-broken: $(ECO_TOP)/final.v $(ECO3_TOP_NETLIST)
 	@echo "eco3-reset-sim-broken: release 1.2's wake of 16 cycles and an open clamp failed, as they must"
 
 .PHONY: eco3-standby-sim eco3-reset-sim eco3-standby-sim-broken eco3-reset-sim-broken
+
+# Testbench, mutants and design checks of the newest patch set
+# The patched RTL differs from release 1.2's, so its mutants and coverage run
+# here, and eco2, whose RTL is release 1.2's, has none of its own.
+function-engine-eco3: $(ECO3_SOURCE)/applied
+	signoff run signoff/doa_engine-eco3.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out $(BUILD)/signoff-function-engine-eco3
+
+function-top-eco3: $(ECO3_SOURCE)/applied
+	signoff run signoff/doa_top-eco3.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out $(BUILD)/signoff-function-top-eco3
+
+.PHONY: function-engine-eco3 function-top-eco3
