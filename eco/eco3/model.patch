@@ -207,7 +207,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  }
  
  
-@@ -1101,6 +1102,190 @@
+@@ -1101,6 +1102,199 @@
  }
  
  
@@ -240,6 +240,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +             ("loss of pwr_good in wake cycle 60", {61: {"pwr_good": 0}}),
 +             ("loss of pwr_good in wake cycle 63", {64: {"pwr_good": 0}}),
 +             ("loss of pwr_good in the first cycle of run", {66: {"pwr_good": 0}}),
++             ("loss of pwr_good in the third cycle of run", {68: {"pwr_good": 0}}),
 +             ("pwr_req falls in wake cycle 10, the rail goes off in wake cycle 40", {11: {"pwr_req": 0},
 +                                                                                    41: {"pwr_good": 0}}),
 +             ("pwr_req falls in wake cycle 20, the rail goes off in wake cycle 100", {21: {"pwr_req": 0},
@@ -284,8 +285,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +            "off: its clear lands at once, and its first snapshot waits at its header through the whole wake. It "
 +            "then reaches an engine whose table is not valid and is refused with reason 0, and the table and "
 +            "three cells follow. With pwr_req held high, pwr_good is then lost in wake cycles 1, 17 and 60, "
-+            "each loss confirmed in wake, and in wake cycle 63 and the first cycle of run, confirmed after "
-+            "pwr_ack rose; the rail returns after each fault beat. Next pwr_req falls in wake cycle 10 and the "
++            "each loss confirmed in wake, and in wake cycle 63 and the first and third cycles of run, "
++            "confirmed after pwr_ack rose; the rail returns after each fault beat. Next pwr_req falls in wake cycle 10 and the "
 +            "rail goes off in wake cycle 40, while the wake still runs, and on the next wake pwr_req falls in "
 +            "wake cycle 20 and the rail goes off after the wake has ended in off, which is no fault. Last, rst_n "
 +            "falls in wake cycle 30 of the next wake, with pwr_req and the rail up. The sequencer returns to "
@@ -304,6 +305,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +            assert results["loss of pwr_good in wake cycle 60"] == ([], [64])
 +            assert results["loss of pwr_good in wake cycle 63"] == ([65, 66], [67])
 +            assert results["loss of pwr_good in the first cycle of run"] == ([65, 66, 67, 68], [69])
++            assert results["loss of pwr_good in the third cycle of run"] == ([65, 66, 67, 68, 69, 70], [71])
 +            assert results["pwr_req falls in wake cycle 10, the rail goes off in wake cycle 40"] == ([], [44])
 +            assert results["pwr_req falls in wake cycle 20, the rail goes off in wake cycle 100"] == ([], [])
 +            assert results["chip reset in wake cycle 30, released four edges later"][0][0] == 35 + 64
@@ -359,6 +361,10 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    for bin_, amplitude in [((0, 3), 2000), ((127, 0), 700), ((64, 1), 1500), ((63, 2), 200)]:
 +        empty.append(below_threshold(seg, rng, bin_, amplitude, ", dynamic_range 1"))
 +
++    # both edge azimuths at the inner elevations with the stop set
++    for bin_, amplitude in [((0, 1), 1100), ((0, 2), 450), ((127, 1), 2200), ((127, 2), 650)]:
++        empty.append(below_threshold(seg, rng, bin_, amplitude, ", dynamic_range 1"))
++
 +    # a cell with targets beside them, ended by the stop
 +    seg.registers([(0x00, 0x10), (0x03, 2)])
 +    scene, samples = residue_scene(rng, 2, 0x10, True)
@@ -369,7 +375,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +            "the bin and level of that peak: both edge azimuths 0 and 127 at every elevation, with dynamic_range "
 +            "0; a flat spectrum from channel 0 alone, whose peak is bin (0, 0) by the tie rule; a tiny signal with "
 +            "threshold 1, whose level is below 2**9; then edge and inner bins with dynamic_range 15 and 1, which "
-+            "no target arms, and a dense scene under threshold 0xFFFFFFFF. The last cell has targets and is ended "
++            "no target arms, so that both edge azimuths are met at every elevation with the stop set too, and a "
++            "dense scene under threshold 0xFFFFFFFF. The last cell has targets and is ended "
 +            "by the dynamic-range stop at D = 2, and its beats are as in release 1.2.")
 +
 +    def check(segment, model):
@@ -380,6 +387,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        assert (peaks[8]["azimuth"], peaks[8]["elevation"]) == (0, 0) and peaks[8]["level"] >> 9 >= 9
 +        assert 0 < peaks[9]["level"] >> 9 < 9
 +        assert all(p["level"] != 0 for p in peaks)
++        stopped = {(p["azimuth"], p["elevation"]) for tag, p in zip(empty, peaks) if by_tag[tag]["dynamic_range"]}
++        assert {(m, e) for m in (0, 127) for e in range(4)} <= stopped, sorted(stopped)
 +        assert model.cells[-1]["ended"] == "dynamic range"
 +
 +    return text, [seg], [check]
@@ -398,7 +407,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  CASES = {
      "workload": case_workload,
      "config": case_config,
-@@ -1115,7 +1300,9 @@
+@@ -1115,7 +1309,9 @@
      "pacing": case_pacing,
      "cutoff": case_cutoff,
  }
@@ -409,7 +418,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  # Output
-@@ -1139,9 +1326,19 @@
+@@ -1139,9 +1335,19 @@
              f"dynamic_range {cell['dynamic_range']}): {text}; result: {range_outcome(cell)}")
  
  
@@ -430,7 +439,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      os.makedirs(folder, exist_ok=True)
      for old in os.listdir(folder):
          if old.startswith("seg") and old.endswith(".hex") or old == "notes.txt":
-@@ -1158,13 +1355,21 @@
+@@ -1158,13 +1364,21 @@
  
          with open(os.path.join(folder, f"seg{segment.number}.in.hex"), "w") as handle:
              handle.write(dm.format_in(segment.beats))
@@ -453,7 +462,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
              notes += [range_event_line(event, by_tag) for event in segment.events]
          else:
              notes += [event_line(event, by_tag) for event in segment.events]
-@@ -1182,6 +1387,34 @@
+@@ -1182,6 +1396,34 @@
          handle.write("\n".join(notes))
  
  
@@ -488,7 +497,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def generate_all(out, names):
      for name in names:
          print(f"gen_cases: {name}")
-@@ -1221,9 +1454,10 @@
+@@ -1221,9 +1463,10 @@
      action = parser.add_mutually_exclusive_group(required=True)
      action.add_argument("--out", help="write the cases into this folder (tests/cases)")
      action.add_argument("--check", help="regenerate into a temporary folder and compare with this one")
@@ -501,7 +510,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      if args.out:
          generate_all(args.out, names)
-@@ -1237,11 +1471,12 @@
+@@ -1237,11 +1480,12 @@
      try:
          generate_all(fresh, names)
          problems = compare_trees(args.check, fresh, names)
@@ -521,7 +530,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -285,6 +285,108 @@
+@@ -285,6 +285,109 @@
      assert ending["cause"] == "max_targets"
  
  
@@ -613,10 +622,11 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +        else:
 +            assert acks == list(range(65, cycle + 4)), (cycle, acks)
 +
-+    # a loss in the first cycle of run
-+    trace = dm.power_trace(120, {1: {"pwr_req": 1}, 66: {"pwr_good": 0}})
-+    assert edges_where(trace, lambda step: step[1]) == [65, 66, 67, 68]
-+    assert edges_where(trace, lambda step: step[0] == "fault")[0] == 69
++    # losses in the first three cycles of run
++    for cycle in range(1, 4):
++        trace = dm.power_trace(120, {1: {"pwr_req": 1}, 65 + cycle: {"pwr_good": 0}})
++        assert edges_where(trace, lambda step: step[1]) == list(range(65, 68 + cycle)), cycle
++        assert edges_where(trace, lambda step: step[0] == "fault")[0] == 68 + cycle, cycle
 +
 +
 +def test_chip_reset_in_wake():

@@ -89,10 +89,10 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +  table that is not valid and is refused, and the rest of seg0 must match.
 +* With ``pwr_req`` held high, ``pwr_good`` is lost in wake cycles 1, 17 and
 +  60. Each loss is confirmed in the wake, so exactly one fault beat must
-+  follow and ``pwr_ack`` must stay low. A loss in wake cycle 63 and one in
-+  the first cycle of run are confirmed after the wake, so ``pwr_ack`` must
-+  rise at the end of the wake and fall with the fault. The rail comes back
-+  after each fault beat, which starts the next wake.
++  follow and ``pwr_ack`` must stay low. A loss in wake cycle 63 and losses
++  in the first and third cycles of run are confirmed after the wake, so
++  ``pwr_ack`` must rise at the end of the wake and fall with the fault. The
++  rail comes back after each fault beat, which starts the next wake.
 +* ``pwr_req`` falls in wake cycle 10 and the rail goes off in wake cycle 40,
 +  while the wake still runs, which must give one fault beat. In the next
 +  wake ``pwr_req`` falls in wake cycle 20 and the rail goes off in wake cycle
@@ -145,7 +145,7 @@ diff -ruN a/tb/doa_tb.sv b/tb/doa_tb.sv
      return $sformatf("%s/seg%0d.%s.hex", folder, number, direction);
    endfunction
  
-@@ -843,6 +849,214 @@
+@@ -843,6 +849,223 @@
      run_segment(2);
    endtask
  
@@ -242,11 +242,31 @@ diff -ruN a/tb/doa_tb.sv b/tb/doa_tb.sv
 +    wake_on_rail();
 +  endtask
 +
++  // Lose pwr_good in run cycle n, after a whole wake with pwr_req held high.
++  task automatic loss_in_run(input int n);
++    int acks;
++    string what;
++
++    what = $sformatf("loss in run cycle %0d", n);
++    acks = u_power.ack_rises;
++    u_sink.fault_beats = 0;
++    u_sink.fault_armed = 1;
++    in_wake_cycle(WAKE_CYCLES + n, 1, 1'b0);
++    expect_fault(what, cycle);
++    if (u_power.ack_rises != acks + 1 || u_power.ack_rise_cycle - wake_edge != WAKE_CYCLES) begin
++      fail($sformatf("%s: pwr_ack did not rise at the end of the wake", what));
++    end
++    if (u_power.ack_fall_cycle <= u_power.ack_rise_cycle) begin
++      fail($sformatf("%s: pwr_ack did not fall with the fault", what));
++    end
++    u_sink.fault_armed = 0;
++    wait_cycles(50);
++  endtask
++
 +  // Run the cases of tests/cases/wake/sequence.
 +  task automatic run_wake();
 +    int waiting;
 +    int acks;
-+    int loss_cycle;
 +    int first_cycle;
 +
 +    bench_start(0);
@@ -285,21 +305,10 @@ diff -ruN a/tb/doa_tb.sv b/tb/doa_tb.sv
 +    loss_in_wake(60);
 +    loss_in_wake(WAKE_CYCLES - 1);
 +
-+    // loss of pwr_good in the first cycle of run
-+    acks = u_power.ack_rises;
-+    u_sink.fault_beats = 0;
-+    u_sink.fault_armed = 1;
-+    in_wake_cycle(WAKE_CYCLES + 1, 1, 1'b0);
-+    loss_cycle = cycle;
-+    expect_fault("loss in the first cycle of run", loss_cycle);
-+    if (u_power.ack_rises != acks + 1 || u_power.ack_rise_cycle - wake_edge != WAKE_CYCLES) begin
-+      fail("loss in the first cycle of run: pwr_ack did not rise at the end of the wake");
-+    end
-+    if (u_power.ack_fall_cycle <= u_power.ack_rise_cycle) begin
-+      fail("loss in the first cycle of run: pwr_ack did not fall with the fault");
-+    end
-+    u_sink.fault_armed = 0;
-+    wait_cycles(50);
++    // losses of pwr_good in the first and third cycles of run
++    loss_in_run(1);
++    wake_on_rail();
++    loss_in_run(3);
 +
 +    // pwr_req falls in wake cycle 10 and the rail goes off in wake cycle 40, while the wake still runs
 +    acks = u_power.ack_rises;
@@ -360,7 +369,7 @@ diff -ruN a/tb/doa_tb.sv b/tb/doa_tb.sv
    // Cells of the last segment by engine, and the refusals of malformed snapshots among them
    task automatic engine_summary();
      int cells [8];
-@@ -974,6 +1188,7 @@
+@@ -974,6 +1197,7 @@
      end
      void'($value$plusargs("cases=%s", cases));
      void'($value$plusargs("watchdog=%d", watchdog));
@@ -368,7 +377,7 @@ diff -ruN a/tb/doa_tb.sv b/tb/doa_tb.sv
      split_cases();
  
      // Segments of a later root are labelled with their folder, so that a mismatch names it.
-@@ -981,11 +1196,21 @@
+@@ -981,11 +1205,21 @@
        if (r > 0) begin
          restart();
        end
