@@ -207,7 +207,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  }
  
  
-@@ -1101,6 +1102,199 @@
+@@ -1101,6 +1102,202 @@
  }
  
  
@@ -272,8 +272,10 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    seg0.scene(ARRAY_A, dense_scene(rng), rng)
 +    seg0.table(ARRAY_A)
 +    plain_cells(seg0, rng, 3)
++
++    # leave a configuration that the chip reset must undo, because seg1 has no clear
++    seg0.registers([(0x00, 0x7FFF_FFFF), (0x01, 1), (0x03, 15)])
 +    seg1 = RangeSegment("wake/sequence", 1)
-+    seg1.clear()
 +    seg1.table(ARRAY_A)
 +    plain_cells(seg1, rng, 3)
 +
@@ -284,14 +286,15 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +            "between edges n - 1 and n, and the engines run from edge 65. seg0 is offered while the engines are "
 +            "off: its clear lands at once, and its first snapshot waits at its header through the whole wake. It "
 +            "then reaches an engine whose table is not valid and is refused with reason 0, and the table and "
-+            "three cells follow. With pwr_req held high, pwr_good is then lost in wake cycles 1, 17 and 60, "
++            "three cells follow. seg0 ends by committing threshold 0x7FFFFFFF, max_targets 1 and dynamic_range "
++            "15, and seg1 has no clear, so its cells find the defaults only if the chip reset restored them. With pwr_req held high, pwr_good is then lost in wake cycles 1, 17 and 60, "
 +            "each loss confirmed in wake, and in wake cycle 63 and the first and third cycles of run, "
 +            "confirmed after pwr_ack rose; the rail returns after each fault beat. Next pwr_req falls in wake cycle 10 and the "
 +            "rail goes off in wake cycle 40, while the wake still runs, and on the next wake pwr_req falls in "
 +            "wake cycle 20 and the rail goes off after the wake has ended in off, which is no fault. Last, rst_n "
 +            "falls in wake cycle 30 of the next wake, with pwr_req and the rail up. The sequencer returns to "
 +            "off, a whole wake follows the reset, and seg1 is sent from the first cycle after it and must match "
-+            "in full. The model of the sequencer "
++            "in full, at the default configuration. The model of the sequencer "
 +            "gives, with edges counted from the first edge of each wake:\n\n" + "\n".join(lines))
 +
 +    def check(segment, model):
@@ -407,7 +410,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  CASES = {
      "workload": case_workload,
      "config": case_config,
-@@ -1115,7 +1309,9 @@
+@@ -1115,7 +1312,9 @@
      "pacing": case_pacing,
      "cutoff": case_cutoff,
  }
@@ -418,7 +421,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  # Output
-@@ -1139,9 +1335,19 @@
+@@ -1139,9 +1338,19 @@
              f"dynamic_range {cell['dynamic_range']}): {text}; result: {range_outcome(cell)}")
  
  
@@ -439,7 +442,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      os.makedirs(folder, exist_ok=True)
      for old in os.listdir(folder):
          if old.startswith("seg") and old.endswith(".hex") or old == "notes.txt":
-@@ -1158,13 +1364,21 @@
+@@ -1158,13 +1367,21 @@
  
          with open(os.path.join(folder, f"seg{segment.number}.in.hex"), "w") as handle:
              handle.write(dm.format_in(segment.beats))
@@ -462,7 +465,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
              notes += [range_event_line(event, by_tag) for event in segment.events]
          else:
              notes += [event_line(event, by_tag) for event in segment.events]
-@@ -1182,6 +1396,34 @@
+@@ -1182,6 +1399,34 @@
          handle.write("\n".join(notes))
  
  
@@ -497,7 +500,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def generate_all(out, names):
      for name in names:
          print(f"gen_cases: {name}")
-@@ -1221,9 +1463,10 @@
+@@ -1221,9 +1466,10 @@
      action = parser.add_mutually_exclusive_group(required=True)
      action.add_argument("--out", help="write the cases into this folder (tests/cases)")
      action.add_argument("--check", help="regenerate into a temporary folder and compare with this one")
@@ -510,7 +513,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      if args.out:
          generate_all(args.out, names)
-@@ -1237,11 +1480,12 @@
+@@ -1237,11 +1483,12 @@
      try:
          generate_all(fresh, names)
          problems = compare_trees(args.check, fresh, names)

@@ -26,7 +26,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
    cycles that ``pwr_req`` left during its course,
  * at an edge of the engine's clock with ``rst`` high at that edge and the one
    before, no SRAM of the engine is enabled (the first edge in reset may still
-@@ -278,6 +281,77 @@
+@@ -278,6 +281,79 @@
  alone. A mismatch in a later folder names that folder, and the watchdog's
  cycle limit counts over the whole run.
  
@@ -99,7 +99,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +  100, after the wake has ended in off, which must give none.
 +* ``rst_n`` falls in wake cycle 30 with ``pwr_req`` and the rail up. A whole
 +  wake must follow the reset, and seg1, offered from the first cycle after
-+  it, must match in full.
++  it, must match in full. seg0 ends with a non-default configuration and
++  seg1 has no clear, so seg1 also shows that the chip reset restored the
++  defaults.
 +
  Known limits
  ------------
