@@ -280,10 +280,12 @@ CI_ENGINE = ci-engine+equivalence-engine+floorplan-rules-engine+early-engine-glo
 # Function checks of the newest patch set, beside the default build's
 # Name its sign-off function checks of both levels and its bench checks here.
 # A target that ends in -source, such as its patched sources, is built before
-# the lanes start, because checks in several lanes read it.
-CI_NEWEST = eco3-source $(ECO3_CI)
+# the lanes start, because checks in several lanes read it. The function
+# checks go first, because they are the longest.
+CI_NEWEST = eco3-source function-top-eco3 function-engine-eco3 $(ECO3_CI)
 
-CI_CHECKS = function-top $(filter-out %-source,$(CI_NEWEST)) $(CI_ENGINE) function-engine early-top
+CI_CHECKS = function-top $(filter function-%,$(CI_NEWEST)) $(CI_ENGINE) function-engine \
+            $(filter-out %-source function-%,$(CI_NEWEST)) early-top
 
 test: $(filter %-source,$(CI_NEWEST))
 	CHECK_LOGS=$(BUILD)/ci CHECK_LANES=$(CI_LANES) bash tests/ci_checks.sh $(CI_CHECKS)
@@ -293,7 +295,7 @@ test: $(filter %-source,$(CI_NEWEST))
 # released case generator does not know tests/cases/range, so the patched
 # generator checks every case folder (eco-cases-check).
 CHECKS_MORE = equivalence-magnitude+equivalence-multiplier+equivalence-magnitude-broken+equivalence-multiplier-broken+slvt-synth+floorplan-rules-broken \
-              $(ECO_MORE) floorplan-rules-compact bench proof-mutants+proof-mutants-broken model-test
+              $(ECO_MORE) floorplan-rules-compact bench eco3-bench proof-mutants+proof-mutants-broken model-test
 
 checks-more: eco-source
 	CHECK_LOGS=$(BUILD)/checks-more CHECK_LANES=$(CI_LANES) bash tests/ci_checks.sh $(CHECKS_MORE)

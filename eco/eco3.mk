@@ -143,5 +143,7 @@ eco3-bench-broken: $(ECO3_BROKEN_BENCH)/Vdoa_tb
 .PHONY: eco3-bench-broken
 
 # Checks of the newest patch set in CI, in one lane because they read one copy
-# of the patched sources, which make test builds before the lanes start
-ECO3_CI = eco3-model-test+eco3-model-test-broken+eco3-cases-check+eco3-cases-check-broken+eco3-bench+eco3-bench-broken
+# of the patched sources, which make test builds before the lanes start. The
+# bench's runs on the patched RTL are function-top-eco3's, so eco3-bench, which
+# adds the power probes, runs with make checks-more as bench does.
+ECO3_CI = eco3-model-test+eco3-model-test-broken+eco3-cases-check+eco3-cases-check-broken+eco3-bench-broken
