@@ -280,10 +280,12 @@ CI_ENGINE = ci-engine+equivalence-engine+floorplan-rules-engine+early-engine-glo
 # Function checks of the newest patch set, beside the default build's
 # Name its sign-off function checks of both levels and its bench checks here.
 # A target that ends in -source, such as its patched sources, is built before
-# the lanes start, because checks in several lanes read it.
-CI_NEWEST = eco3-source $(ECO3_CI)
+# the lanes start, because checks in several lanes read it. The function
+# checks go first, because they are the longest.
+CI_NEWEST = eco3-source function-top-eco3 function-engine-eco3 $(ECO3_CI)
 
-CI_CHECKS = function-top $(filter-out %-source,$(CI_NEWEST)) $(CI_ENGINE) function-engine early-top
+CI_CHECKS = function-top $(filter function-%,$(CI_NEWEST)) $(CI_ENGINE) function-engine \
+            $(filter-out %-source function-%,$(CI_NEWEST)) early-top
 
 test: $(filter %-source,$(CI_NEWEST))
 	CHECK_LOGS=$(BUILD)/ci CHECK_LANES=$(CI_LANES) bash tests/ci_checks.sh $(CI_CHECKS)
@@ -293,7 +295,7 @@ test: $(filter %-source,$(CI_NEWEST))
 # released case generator does not know tests/cases/range, so the patched
 # generator checks every case folder (eco-cases-check).
 CHECKS_MORE = equivalence-magnitude+equivalence-multiplier+equivalence-magnitude-broken+equivalence-multiplier-broken+slvt-synth+floorplan-rules-broken \
-              $(ECO_MORE) floorplan-rules-compact bench proof-mutants+proof-mutants-broken model-test
+              $(ECO_MORE) floorplan-rules-compact bench eco3-bench proof-mutants+proof-mutants-broken model-test
 
 checks-more: eco-source
 	CHECK_LOGS=$(BUILD)/checks-more CHECK_LANES=$(CI_LANES) bash tests/ci_checks.sh $(CHECKS_MORE)
@@ -493,14 +495,14 @@ MEMORY_MODELS = $(wildcard sim/models/*.sv)
 standby-sim: $(TOP_NETLIST)
 	@mkdir -p $(GATESIM_DIR)/standby
 	$(PYTHON) tests/standby/engine_state.py --design designs/doa_engine.json --out $(GATESIM_DIR)/standby/engine_state.svh
-	$(PYTHON) tests/standby/gate_netlist.py $< --out $(GATESIM_DIR)/standby --bench $(ENGINE_SIM_FILES) tests/standby/standby_bench.sv
+	$(PYTHON) tests/standby/gate_netlist.py $< --out $(GATESIM_DIR)/standby --bench $(ENGINE_SIM_FILES) tests/standby/wake_check.sv tests/standby/standby_bench.sv
 	$(GATESIM) -f $(GATESIM_DIR)/standby/files.f --top standby_bench --seed $(GATESIM_SEED) > $(GATESIM_DIR)/standby/standby.log 2>&1 || { grep -v warning $(GATESIM_DIR)/standby/standby.log | tail -40; exit 1; }
 	grep -v warning $(GATESIM_DIR)/standby/standby.log | tail -8
 	grep -q '^standby: PASS' $(GATESIM_DIR)/standby/standby.log
 
 reset-sim: $(TOP_NETLIST)
 	@mkdir -p $(GATESIM_DIR)/reset
-	$(PYTHON) tests/standby/gate_netlist.py $< --out $(GATESIM_DIR)/reset --bench tests/reset_known/engine_unknown.sv tests/reset_known/reset_bench.sv
+	$(PYTHON) tests/standby/gate_netlist.py $< --out $(GATESIM_DIR)/reset --bench tests/reset_known/engine_unknown.sv tests/standby/wake_check.sv tests/reset_known/reset_bench.sv
 	$(GATESIM) -f $(GATESIM_DIR)/reset/files.f --top reset_bench --seed $(GATESIM_SEED) > $(GATESIM_DIR)/reset/reset.log 2>&1 || { tail -30 $(GATESIM_DIR)/reset/reset.log; exit 1; }
 	tail -4 $(GATESIM_DIR)/reset/reset.log
 	grep -q '^reset: PASS' $(GATESIM_DIR)/reset/reset.log
@@ -639,6 +641,7 @@ include eco/eco.mk
 include eco/eco2.mk
 include eco/metal.mk
 include eco/release13.mk
+include eco/verify13.mk
 
 # Hand-off views of both levels
 # The views are taken from the routed databases and the sign-off runs as they
