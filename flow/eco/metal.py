@@ -284,7 +284,7 @@ def main():
             for pin, source in pins.items():
                 where, name = source.split(":")
                 inputs[pin] = gate["inputs"][name] if where == "in" else ("net", outputs[int(name)])
-            output = gate["output"] if index == len(recipe) - 1 else "eco3_n%d" % (len(new_nets) + index)
+            output = gate["output"] if index == len(recipe) - 1 else "eco3_n%d" % len(new_nets)
             if index < len(recipe) - 1:
                 new_nets.append(output)
             outputs.append(output)
@@ -390,9 +390,10 @@ def main():
             raise SystemExit("new cell for %s connects to nothing placed" % left[0]["source"])
         waiting = left
 
-    # A start net that several new cells read gets a spare buffer beside its
-    # driver, so that the driver sees one short stub and the start's paths
-    # through it keep their timing
+    # A start net that four or more new cells read gets a spare buffer
+    # beside its driver, so that the driver sees one short stub and the
+    # start's paths through it keep their timing. A buffer more than 20 um
+    # from the driver would add the stub it is meant to save.
     readers = {}
     for cell in cells:
         for pin, source in cell["inputs"].items():
@@ -400,13 +401,19 @@ def main():
                 readers.setdefault(source[1], []).append((cell, pin))
     for net, users in sorted(readers.items()):
         driver = start_net.driver.get(net)
-        if len(users) < 2 or not driver or driver[0] not in places:
+        if len(users) < 4 or not driver or driver[0] not in places:
+            continue
+        buffer = {"family": "BUF", "inputs": {"A": ("net", net)}, "source": net}
+        x, y = places[driver[0]]
+        buffer["spare"], buffer["distance"] = nearest("BUF", x, y, buffer)
+        if buffer["distance"] > 20.0:
+            free.add(buffer["spare"])
+            log("net %s feeds %d new cells directly, the nearest spare buffer being %.1f um from its driver"
+                % (net, len(users), buffer["distance"]))
             continue
         output = "eco3_n%d" % len(new_nets)
         new_nets.append(output)
-        buffer = {"family": "BUF", "inputs": {"A": ("net", net)}, "output": output, "source": net}
-        x, y = places[driver[0]]
-        buffer["spare"], buffer["distance"] = nearest("BUF", x, y, buffer)
+        buffer["output"] = output
         for cell, pin in users:
             cell["inputs"][pin] = ("net", output)
         cells.append(buffer)
@@ -420,10 +427,12 @@ def main():
     for frozen_net, (kind, name) in sorted(drives.items()):
         driver = start_net.driver[frozen_net]
         edits.append(("disconnect", driver[0], driver[1], None))
-        if kind == "net" and name.startswith("eco3_n"):
+        # A new cell drives the first start net that takes its value, and
+        # the loads of any other such net move onto that one
+        if kind == "net" and name.startswith("eco3_n") and name not in alias:
             alias[name] = frozen_net
             continue
-        source = qn_net[name] if kind == "register" else name
+        source = qn_net[name] if kind == "register" else alias.get(name, name)
         for cell, pin in start_net.loads.get(frozen_net, []):
             if cell.startswith("<"):
                 raise SystemExit("net %s drives a port, which keeps its driver" % frozen_net)
