@@ -269,3 +269,32 @@ release-13:
 
 # The spare-cell list's cases run with the checks beyond CI
 CHECKS_MORE += spare-list-test+spare-list-test-broken
+
+# Pictures of the spare cells (eco2) and of what eco3 uses and frees
+ECO_PICTURE_LEF = $(CELL_LEF) $(ENGINE_MACRO_LEF)
+
+doc/pictures/eco2/engine_spares.png: $(ECO2_ENGINE)/final.def flow/eco/mark_cells.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/eco/mark_cells.py --def $< --lef $(ECO_PICTURE_LEF) --cells $(ECO2_ENGINE)/eco.cells.txt --out $@
+
+doc/pictures/eco2/top_spares.png: $(ECO2_TOP)/final.def flow/eco/mark_cells.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/eco/mark_cells.py --def $< --lef $(ECO_PICTURE_LEF) $(ECO2_ENGINE)/doa_engine.lef \
+	  --cells $(ECO2_TOP)/eco.cells.txt --out $@
+
+$(ECO3)/%_used.txt: $(ECO3)/%/patch.json flow/eco/used_cells.py
+	$(PYTHON) flow/eco/used_cells.py $< > $@
+
+doc/pictures/eco3/engine_used.png: $(ECO3_ENGINE)/final.def $(ECO3)/engine_be_used.txt flow/eco/mark_cells.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/eco/mark_cells.py --def $< --lef $(ECO_PICTURE_LEF) --cells $(ECO3)/engine_be_used.txt --out $@
+
+doc/pictures/eco3/top_used.png: $(ECO3_TOP)/final.def $(ECO3)/top_used.txt flow/eco/mark_cells.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/eco/mark_cells.py --def $< --lef $(ECO_PICTURE_LEF) $(ECO3_ENGINE)/doa_engine.lef \
+	  --cells $(ECO3)/top_used.txt --out $@
+
+eco2-pictures: doc/pictures/eco2/engine_spares.png doc/pictures/eco2/top_spares.png
+eco3-pictures: doc/pictures/eco3/engine_used.png doc/pictures/eco3/top_used.png
+
+.PHONY: eco2-pictures eco3-pictures
