@@ -13,13 +13,13 @@ def = "$build/eco3/engine_be/final.def"
 gds = "$build/eco3/engine_be/final.gds"
 
 # The start is eco2 of the same run. Only connections change: the base
-# layers keep every cell, fill included, in its place, and M1 keeps its
-# wires, since the change is routed on M2 to M6 and the engine has nothing
-# above M6.
+# layers keep every cell, fill included, in its place. The change is routed
+# on M2 to M6 and reaches its pins by V1 vias, whose landing pads are on
+# M1, so the layers held are those above M6, where the engine has no wires.
 [frozen]
 start = "$build/eco2/engine_be/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["V0", "M1", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V0", "M7", "V7", "M8", "V8", "M9"]
 
 # Within 5 ps of eco1's sign-off (run 029: setup +25.0 ps, hold +11.7 ps),
 # so that eco2 and eco3 together lose no more than that

@@ -21,7 +21,7 @@ gds = "$build/eco3/top/final.gds"
 [frozen]
 start = "$build/eco2/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["V0", "M1", "V7", "M8", "V8", "M9"]
+layers = ["V0", "V7", "M8", "V8", "M9"]
 
 # Within 5 ps of eco1's sign-off (run 029: setup +36.6 ps, hold +5.2 ps),
 # so that eco2 and eco3 together lose no more than that

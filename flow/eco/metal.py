@@ -244,10 +244,18 @@ def main():
         mapped[net] = ("net", output)
         return mapped[net]
 
+    # A net that a buffer drives keeps the buffer, whose input takes the new
+    # value, so that the repair's buffering of its loads stays
     drives = {}
-    for frozen_net, wanted in sorted(whole.items()):
-        drives[frozen_net] = net_for(wanted, {frozen_net})
     moves = {}
+    for frozen_net, wanted in sorted(whole.items()):
+        driver = start_net.driver.get(frozen_net)
+        cell = start_net.cells.get(driver[0]) if driver else None
+        if cell and family(cell["master"]) == "BUF" and "A" in cell["pins"]:
+            moves[(driver[0], "A")] = net_for(wanted, {frozen_net, cell["pins"]["A"]})
+            log("  keep buffer %s on %s, its input taking the new value" % (driver[0], frozen_net))
+            continue
+        drives[frozen_net] = net_for(wanted, {frozen_net})
     for load, wanted in sorted(moved.items()):
         moves[load] = net_for(wanted, {start_net.cells[load[0]]["pins"][load[1]]})
     register_data = {}

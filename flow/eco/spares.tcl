@@ -393,8 +393,8 @@ proc leaf_input_arrival {leaf} {
 
 # A leaf drives register clock pins only: a spare on a net that also
 # drives clock buffers or gates would move every leaf below them. Leaves
-# behind a clock gate are not used either, because a spare there holds its
-# state while the gate is off, and equivalence can then not show that its
+# behind a clock gate are the last choice, because a spare there holds its
+# state while the gate is off, and equivalence may then not show that its
 # next state is its tied input.
 proc drives_only_registers {net} {
   foreach iterm [$net getITerms] {
@@ -433,9 +433,10 @@ proc hang_spare_flops {radius hold_floor arrival_limit hard_limit leaf_share rep
   dict for {group names} $spare_members {
     foreach name $names {
       if {![string match *_flop* $name]} continue
-      # A spare with no usable leaf within the reach looks twice as far
+      # A spare with no ungated leaf within the reach takes a gated one, and
+      # with none at all looks twice as far for an ungated one
       set ranked {}
-      foreach reach [list $radius [expr {2 * $radius}]] {
+      foreach {reach gates} [list $radius 0 $radius 1 [expr {2 * $radius}] 0] {
         set left_out {avoided 0 hold 0 mixed 0 gated 0}
         foreach candidate [splice_candidates $name $links $reach] {
           lassign $candidate port previous member leaf distance
@@ -451,7 +452,7 @@ proc hang_spare_flops {radius hold_floor arrival_limit hard_limit leaf_share rep
             dict set slack_cache $leaf [list [leaf_is_gated $net] $worst [llength $sinks]]
           }
           lassign [dict get $slack_cache $leaf] gated worst count
-          if {$gated} { dict incr left_out gated; continue }
+          if {$gated && !$gates} { dict incr left_out gated; continue }
           if {$worst < $hold_floor} { dict incr left_out hold; continue }
           lappend ranked [list $gated [expr {-$worst}] [leaf_reach $net $name] $port $previous $member $leaf]
         }

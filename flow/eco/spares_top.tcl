@@ -46,15 +46,14 @@ check_group_spread 6.0
 
 # Tie the inputs, then hang the flops on leaves and chains within the reach
 # Hold slack is read from the start's parasitics before any change. A leaf
-# must have 15 ps of hold at every sink and no clock gate. A spare should
-# move its leaf's arrival by under 1 ps. The spine's registers near its east
-# end sit behind clock gates, so the nearest ungated leaves are 45 to 85 um
-# from the last two groups, and the leaves that move least are taken up to
-# 9 ps, which leaves every sink 6 ps of hold, and the report lists them. A
-# group's two flops may share a leaf, whose arrival is then checked with
+# must have 15 ps of hold at every sink, and ungated leaves come first. A
+# spare should move its leaf's arrival by under 1 ps. The spine's registers
+# are sparse near some groups, so the leaves that move least are taken up
+# to 6 ps, which leaves every sink 9 ps of hold, and the report lists them.
+# A group's two flops may share a leaf, whose arrival is then checked with
 # both.
 tie_spares
-hang_spare_flops 80.0 15.0 1.0 9.0 2 $report
+hang_spare_flops 80.0 15.0 1.0 6.0 2 $report
 set delay_cells [mend_spare_links 10.0 8 HB1xp67_ASAP7_75t_R $report]
 if {$delay_cells} { place_new_cells }
 hold_spares
