@@ -204,8 +204,15 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
+# Folders that later releases' generators and other tools write are left
+# out of a copy
+RELEASED_CASES := $(BUILD)/released_cases
+
 cases-check:
-	$(PYTHON) model/gen_cases.py --check tests/cases
+	rm -rf $(RELEASED_CASES)
+	cp -r tests/cases $(RELEASED_CASES)
+	rm -rf $(addprefix $(RELEASED_CASES)/,range wake peak peak_results spare_list metal_hold)
+	$(PYTHON) model/gen_cases.py --check $(RELEASED_CASES)
 
 # Testbench, mutants and design checks of both levels
 # The cores are given, because sign-off takes every core of the machine

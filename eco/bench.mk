@@ -26,7 +26,7 @@ eco-cases: $(ECO_SOURCE)/applied
 LATER_CASE_ROOTS := wake peak peak_results
 
 # Folders of cases that other generators write and check
-UNGENERATED_CASE_ROOTS := spare_list
+UNGENERATED_CASE_ROOTS := spare_list metal_hold
 
 eco-cases-check: $(ECO_SOURCE)/applied
 	rm -rf $(ECO)/cases
