@@ -362,8 +362,9 @@ Release 1.3
 -----------
 
 The spare cells and the metal-only ECO were reviewed by reading before any
-of them was built. The rows below follow the same rule, and none of them has
-passed yet, because no layout of ``eco2`` or ``eco3`` has been signed off.
+of them was built. The rows below follow the same rule. No layout of
+``eco2`` or ``eco3`` has been signed off, so a row passes only where its
+cover is a simulation or a check that ran in full.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +392,7 @@ passed yet, because no layout of ``eco2`` or ``eco3`` has been signed off.
        most 8 named delay cells mend the spares' own links.
      - sign-off hold of ``doa_engine-eco2`` and ``doa_top-eco2`` in every
        mode, ``make eco2-flat-timing``, ``make eco2-scan-sim``
-     - planned
+     - open: hold of both levels of ``eco2`` passes in sign-off's timing groups, flat hold +2.4 ps in standby and scan shift pass (run 032); whole sign-off not run
    * - S-2
      - ``eco2`` can cost engine setup 4.5 ps and ``eco3`` another 4.5 ps,
        each within 5 ps of its own start, so release 1.3 ends 9 ps below
@@ -407,7 +408,7 @@ passed yet, because no layout of ``eco2`` or ``eco3`` has been signed off.
      - ``make eco2-goals`` and ``eco3-goals`` in the release run of 1.3,
        with ``timing-engine-eco1``, ``timing-top-eco1`` and flat timing of
        ``eco1``, and ``make recheck RECHECK_REPORTS=...``
-     - planned
+     - open: ``eco1`` times as in run 029 (run 032); ``eco2``'s top setup misses its 2 ps goal by 1.7 ps, and ``eco3``'s top misses setup
    * - S-3
      - ``eco3``'s RTL gains ``wake_count[5:4]``, while their flops in the
        netlist are spares with spare names. Equivalence leaves two registers
@@ -418,7 +419,7 @@ passed yet, because no layout of ``eco2`` or ``eco3`` has been signed off.
        patched netlist, and ``doa_top-eco3`` lists each rename in
        ``except``, with the unchanged master and place as the reason.
      - equivalence and ``[frozen]`` of ``doa_top-eco3``
-     - planned
+     - passes in run 032 (equivalence and ``[frozen]`` of ``doa_top-eco3``, development build); whole sign-off not run
    * - S-4
      - A loss of ``pwr_good`` in wake cycle 63 is confirmed about three
        edges later, after the clamps have opened, so it tests run and not
@@ -428,7 +429,7 @@ passed yet, because no layout of ``eco2`` or ``eco3`` has been signed off.
        cycle 63 or in the first cycle of run is a case of its own, taken in
        run, as the interface states.
      - the patched testbench's wake cases (``tests/cases/wake``)
-     - planned
+     - passes (``make eco3-bench``, ``function-top-eco3``)
    * - S-5
      - With the rail settling up to 50 ns (53 cycles) after power-good, a
        64-cycle wake gives about 13 reset edges on a settled rail, against
@@ -439,7 +440,7 @@ passed yet, because no layout of ``eco2`` or ``eco3`` has been signed off.
        which 64 cycles meet with at least 21.
      - the specification's derivation of the wake hold, ``make
        eco3-reset-sim eco3-standby-sim``
-     - planned
+     - passes: four-state reset and standby simulations on ``eco3``'s routed top (run 032)
    * - S-6
      - Sized as a share of cells, the top's 100 spares made seven or eight
        groups, one every 90 um of spine, while the wake fix alone needs two
@@ -451,7 +452,7 @@ passed yet, because no layout of ``eco2`` or ``eco3`` has been signed off.
        the spine at a pitch of at most 40 um.
      - the spare-cell derivation in the specification, and the spares that
        ``eco3`` uses (spare lists from ``make handoff REVISION=eco3``)
-     - planned
+     - open: the derivation is written, and ``eco3`` uses 42 gates and 2 flops of the top's spares (run 032), whose timing misses
    * - S-7
      - ``eco2``'s RTL is ``eco1``'s, so its bench, mutants and coverage
        would run again, while CI already takes 1,600 s against its 1,200 s
@@ -461,7 +462,7 @@ passed yet, because no layout of ``eco2`` or ``eco3`` has been signed off.
        CI runs them for the released default build and the newest patch set
        only.
      - CI's time in the README
-     - planned
+     - open: CI time in the README
    * - S-8
      - ``eco2`` changes the base layers after release 1.2, so "metal-only"
        holds only against a base that was never released, and release 1.3
@@ -470,4 +471,4 @@ passed yet, because no layout of ``eco2`` or ``eco3`` has been signed off.
      - The records give release 1.3's cost against release 1.2 as well as
        ``eco3``'s against ``eco2``.
      - the release 1.3 record
-     - planned
+     - open: no release record of 1.3 yet

@@ -402,3 +402,51 @@ is an estimate.
      - 18,984 die
      - no net outside the 37 touched ones changed, against 3 when routed
        in the main session; the patch's own timing misses
+   * - 032
+     - engine, revision ``eco2``
+     - spare cells, sign-off's layout, logic and timing groups
+     - 14a2232
+     - +24.6
+     - 0
+     - +11.7
+     - n/a
+     - 0
+     - 18,984 die
+     - 483 spares in 23 groups, 46 spare flops on ungated leaves; passes
+       every check that ran
+   * - 032
+     - top, revision ``eco2``
+     - spare cells, sign-off's layout, logic and timing groups
+     - 14a2232
+     - +32.9
+     - 0
+     - +6.0
+     - n/a
+     - 0
+     - 198,930 die
+     - 378 spares in 18 groups; setup 3.7 ps below ``eco1``'s against the
+       2 ps goal
+   * - 032
+     - engine, revision ``eco3``
+     - metal-only change, sign-off's layout, logic and timing groups
+     - 14a2232
+     - +24.6
+     - 0
+     - +11.7
+     - n/a
+     - 0
+     - 18,984 die
+     - 10 spare gates used, 38 nets rerouted, base layers and layers above
+       M6 held; passes every check that ran
+   * - 032
+     - top, revision ``eco3``
+     - metal-only change, sign-off's layout, logic and timing groups
+     - 14a2232
+     - -1,068.3
+     - -12,100
+     - +6.1 (flow)
+     - n/a
+     - 0
+     - 198,930 die
+     - 42 spare gates and 2 spare flops used, 95 nets rerouted; the
+       change's logic misses setup

@@ -48,6 +48,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The change's own logic changes the pins of 38 nets, and the route holds
+# every other net
+[[goal]]
+figure = "nets_rerouted"
+max = 38
+
 [[mode]]
 name = "func"
 sdc = ["constraints/doa_engine.func.sdc"]

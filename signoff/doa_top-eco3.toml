@@ -50,6 +50,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The change's own logic changes the pins of 95 nets, and the route holds
+# every other net
+[[goal]]
+figure = "nets_rerouted"
+max = 95
+
 [[mode]]
 name = "func"
 sdc = ["constraints/doa_top.func.sdc"]
