@@ -34,6 +34,8 @@ define held_route
 endef
 
 # Plan the engine's connections on its spares
+# A first plan finds the start cells that the change frees, and the second
+# may use them, since they lie where the changed logic was.
 $(ECO3_ENGINE)/patch.stamp: FORCE $(ECO2_ENGINE)/final.odb $(ECO3_SYNTH)/engine/doa_engine.v
 	$(call stamp,$(ECO2_ENGINE)/final.v $(ECO2_ENGINE)/final.def $(ECO2_ENGINE)/spares.tcl $(ECO3_SYNTH)/engine/doa_engine.v \
 	  $(METAL_SCRIPTS))
@@ -42,6 +44,10 @@ $(ECO3_ENGINE)/patch.tcl: $(ECO3_ENGINE)/patch.stamp
 	$(PYTHON) flow/eco/metal.py --start $(ECO2_ENGINE)/final.v --def $(ECO2_ENGINE)/final.def \
 	  --patched $(ECO3_SYNTH)/engine/doa_engine.v --spares $(ECO2_ENGINE)/spares.tcl \
 	  --liberty $(PLAN_LIBERTY) $(ENGINE_MACRO_LIBERTY) --cache $(ECO2)/engine_liberty.json \
+	  --out $(ECO3_ENGINE)/first.tcl --report $(ECO3_ENGINE)/first.json > $(ECO3_ENGINE)/first.log 2>&1 || { tail -5 $(ECO3_ENGINE)/first.log; exit 1; }
+	$(PYTHON) flow/eco/metal.py --start $(ECO2_ENGINE)/final.v --def $(ECO2_ENGINE)/final.def \
+	  --patched $(ECO3_SYNTH)/engine/doa_engine.v --spares $(ECO2_ENGINE)/spares.tcl \
+	  --liberty $(PLAN_LIBERTY) $(ENGINE_MACRO_LIBERTY) --cache $(ECO2)/engine_liberty.json --reuse $(ECO3_ENGINE)/first.json \
 	  --out $@ --report $(ECO3_ENGINE)/patch.json > $(ECO3_ENGINE)/patch.log 2>&1 || { tail -5 $(ECO3_ENGINE)/patch.log; exit 1; }
 	tail -2 $(ECO3_ENGINE)/patch.log
 
@@ -83,6 +89,10 @@ $(ECO3_TOP)/patch.tcl: $(ECO3_TOP)/patch.stamp
 	$(PYTHON) flow/eco/metal.py --start $(ECO2_TOP)/final.v --def $(ECO2_TOP)/final.def \
 	  --patched $(ECO3_SYNTH)/top/doa_top.v --spares $(ECO2_TOP)/spares.tcl \
 	  --liberty $(PLAN_LIBERTY) $(ECO3_ENGINE)/doa_engine_ss.lib --cache $(ECO3)/top_liberty.json \
+	  --out $(ECO3_TOP)/first.tcl --report $(ECO3_TOP)/first.json > $(ECO3_TOP)/first.log 2>&1 || { tail -5 $(ECO3_TOP)/first.log; exit 1; }
+	$(PYTHON) flow/eco/metal.py --start $(ECO2_TOP)/final.v --def $(ECO2_TOP)/final.def \
+	  --patched $(ECO3_SYNTH)/top/doa_top.v --spares $(ECO2_TOP)/spares.tcl \
+	  --liberty $(PLAN_LIBERTY) $(ECO3_ENGINE)/doa_engine_ss.lib --cache $(ECO3)/top_liberty.json --reuse $(ECO3_TOP)/first.json \
 	  --out $@ --report $(ECO3_TOP)/patch.json > $(ECO3_TOP)/patch.log 2>&1 || { tail -5 $(ECO3_TOP)/patch.log; exit 1; }
 	tail -2 $(ECO3_TOP)/patch.log
 

@@ -131,6 +131,7 @@ def main():
     parser.add_argument("--inserted", nargs="*", default=["scan_out"])
     parser.add_argument("--out", required=True, help="Tcl patch to write")
     parser.add_argument("--report", required=True, help="JSON summary to write")
+    parser.add_argument("--reuse", default=None, help="summary of a first plan, whose freed cells may serve the change")
     args = parser.parse_args()
 
     library = read_liberty(args.liberty, args.cache)
@@ -138,6 +139,21 @@ def main():
     patched = Level(Netlist(args.patched, library), args.clock)
     places, units = read_placement(args.def_path)
     spares = read_spares(args.spares)
+
+    # The start cells that a first plan frees lie where the changed logic
+    # was, so they may serve the change too, each with its nearest group's tie
+    candidates = dict(spares)
+    if args.reuse:
+        group_places = {}
+        for name, spare in spares.items():
+            if name in places:
+                group_places.setdefault(spare["group"], []).append(places[name])
+        for name in json.load(open(args.reuse))["freed"]:
+            if name not in places:
+                continue
+            x, y = places[name]
+            group = min(group_places, key=lambda g: min(math.hypot(px - x, py - y) for px, py in group_places[g]))
+            candidates[name] = {"group": group, "master": start.netlist.cells[name]["master"]}
     log("start: %d cells, %d registers; patched: %d cells, %d registers; %d spare cells"
         % (len(start.netlist.cells), len(start.registers), len(patched.netlist.cells), len(patched.registers), len(spares)))
 
@@ -277,10 +293,15 @@ def main():
     log("new logic: %d gates, %d registers" % (len(gates), len(new_registers)))
 
     # Put every gate into a function that a spare offers
-    spare_families = {family(s["master"]) for s in spares.values()}
+    # A function with fewer cells left than gates that want it is built
+    # from others
+    spare_families = {}
+    for candidate in candidates.values():
+        spare_families[family(candidate["master"])] = spare_families.get(family(candidate["master"]), 0) + 1
     cells = []
     for gate in gates:
-        if gate["family"] in spare_families:
+        if spare_families.get(gate["family"], 0) > 0:
+            spare_families[gate["family"]] -= 1
             cells.append(gate)
             continue
         recipe = DECOMPOSE.get(gate["family"])
@@ -316,7 +337,7 @@ def main():
     anchors = {}
     for frozen_net in drives:
         anchors[frozen_net] = place_of(("net", frozen_net)) or []
-    spare_places = {name: places[name] for name in spares if name in places}
+    spare_places = {name: places[name] for name in candidates if name in places}
     free = {name for name in spare_places}
     chosen = {}
 
@@ -327,7 +348,7 @@ def main():
         best = None
         for name in free:
             for option_family, pin_map, penalty in options:
-                if family(spares[name]["master"]) != option_family:
+                if family(candidates[name]["master"]) != option_family:
                     continue
                 sx, sy = spare_places[name]
                 distance = math.hypot(sx - x, sy - y)
@@ -457,13 +478,13 @@ def main():
         edits.append(("connect", name, "D", resolve(register_data[register])))
     for cell in cells:
         if cell.get("map"):
-            low = spares[cell["spare"]]["group"] + "_low"
+            low = candidates[cell["spare"]]["group"] + "_low"
             for pin, source in sorted(cell["map"].items()):
                 edits.append(("connect", cell["spare"], pin, low if source == "low" else resolve(cell["inputs"][source])))
         else:
             for pin, source in sorted(cell["inputs"].items()):
                 edits.append(("connect", cell["spare"], pin, resolve(source)))
-        edits.append(("connect", cell["spare"], output_pin(library, spares[cell["spare"]]["master"]),
+        edits.append(("connect", cell["spare"], output_pin(library, candidates[cell["spare"]]["master"]),
                       alias.get(cell["output"], cell["output"])))
     created = [net for net in new_nets if net not in alias]
 
@@ -492,7 +513,7 @@ def main():
             x, y = places.get(name, (0, 0))
             group = min((g for g in {s["group"] for s in spares.values()}),
                         key=lambda g: min(math.hypot(spare_places[n][0] - x, spare_places[n][1] - y)
-                                          for n in spare_places if spares[n]["group"] == g))
+                                          for n in spares if n in spare_places and spares[n]["group"] == g))
             cell = netlist.cells[name]
             for pin in list(cell["pins"]):
                 if library[cell["master"]]["pins"].get(pin, {}).get("direction") == "input":
@@ -540,15 +561,17 @@ def main():
         "driven_anew": {net: resolve(ref) for net, ref in drives.items()},
         "spare_flops": {register: {"spare": name, "renamed": patched.registers[register]} for register, name in flops.items()},
         "spare_gates": {cell["spare"]: {"function": cell["family"], "output": alias.get(cell["output"], cell["output"]),
-                                        "distance_um": round(cell["distance"], 2)} for cell in cells},
+                                        "distance_um": round(cell["distance"], 2)} for cell in cells if cell["spare"] in spares},
+        "start_gates": {cell["spare"]: {"function": cell["family"], "output": alias.get(cell["output"], cell["output"]),
+                                        "distance_um": round(cell["distance"], 2)} for cell in cells if cell["spare"] not in spares},
         "freed": sorted(freed),
         "nets_created": created,
         "connections": sum(1 for e in edits if e[0] == "connect"),
     }
     with open(args.report, "w") as handle:
         json.dump(summary, handle, indent=1, sort_keys=True)
-    log("patch: %d nets driven anew, %d spare gates and %d spare flops used, %d start cells freed"
-        % (len(drives), len(cells), len(flops), len(freed)))
+    log("patch: %d nets driven anew, %d spare gates, %d freed start cells and %d spare flops used, %d start cells freed"
+        % (len(drives), len(summary["spare_gates"]), len(summary["start_gates"]), len(flops), len(freed)))
 
 
 def output_pin(library, master):

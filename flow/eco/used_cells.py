@@ -5,7 +5,7 @@ import json
 import sys
 
 patch = json.load(open(sys.argv[1]))
-names = list(patch["spare_gates"])
+names = list(patch["spare_gates"]) + list(patch.get("start_gates", {}))
 names += [entry["renamed"] for entry in patch["spare_flops"].values()]
 names += patch["freed"]
 if not names:
