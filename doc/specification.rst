@@ -1282,7 +1282,9 @@ removed, resized or moved. Each level's setup and hold and the flat slacks of
 tie net and is wired to the logic, and a used spare flop is renamed to the
 name of its register in the patched netlist, with the same master and place.
 A start cell that the change leaves without loads has its inputs tied to the
-nearest group's ``spare_g<NN>_low`` and becomes a spare itself. The hand-off
+nearest group's ``spare_g<NN>_low`` and becomes a spare itself. The change
+is planned twice, and the second plan may use the start cells that the
+first frees, since they lie where the changed logic was. The hand-off
 of ``eco3`` lists every spare of each level with its function, group, place
 and whether ``eco3`` used it (``make handoff REVISION=eco3``). The counts
 above are the planner's in the release 1.3 build, and no layout of ``eco2``
