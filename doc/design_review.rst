@@ -419,7 +419,7 @@ cover is a simulation or a check that ran in full.
        patched netlist, and ``doa_top-eco3`` lists each rename in
        ``except``, with the unchanged master and place as the reason.
      - equivalence and ``[frozen]`` of ``doa_top-eco3``
-     - passes in run 032 (equivalence and ``[frozen]`` of ``doa_top-eco3``, development build); whole sign-off not run
+     - open: equivalence and ``[frozen]`` of ``doa_top-eco3`` pass in run 032 with the renames listed, but sign-off's figures count the renames as 2 cells added and 2 removed (``tool:`` rows in ``signoff/pending``); whole sign-off not run
    * - S-4
      - A loss of ``pwr_good`` in wake cycle 63 is confirmed about three
        edges later, after the clamps have opened, so it tests run and not
@@ -452,7 +452,7 @@ cover is a simulation or a check that ran in full.
        the spine at a pitch of at most 40 um.
      - the spare-cell derivation in the specification, and the spares that
        ``eco3`` uses (spare lists from ``make handoff REVISION=eco3``)
-     - open: the derivation is written, and ``eco3`` uses 42 gates and 2 flops of the top's spares (run 032), whose timing misses
+     - open: the derivation is written, and ``eco3`` uses 27 spare gates, 9 freed start cells and 2 spare flops in the top (run 032), whose timing misses
    * - S-7
      - ``eco2``'s RTL is ``eco1``'s, so its bench, mutants and coverage
        would run again, while CI already takes 1,600 s against its 1,200 s

@@ -150,6 +150,30 @@ the 17 start cells that it frees inside ``doa_power`` as spares for the
 change itself, keep its cells within one or two groups, and map the changed
 cone from the patched RTL's difference rather than from its synthesis.
 
+Second plan
+-----------
+
+The plan then ran twice (commit 4c0da56): the second plan may take the
+start cells that the first frees as candidates, since they lie where the
+changed logic was. The engine now uses 7 spares and 3 freed start cells
+and reroutes 36 nets; it passes every check that ran again (setup
++24.648 ps, hold +11.736 ps), with the
+base layers and the layers above M6 unchanged. The top uses 27 spares, 9
+freed cells of ``doa_power`` and 2 spare flops, and reroutes 89 nets, none
+outside the change. Its setup rose from -1,068 to -615 ps at SS (30
+endpoints, -6.43 ns in all; -45 ps at FF), its worst slew fell to 0.412 ns,
+and clocks now pass. The worst path still crosses the spine, from
+``pwr_req`` through a spare buffer, a freed AO221 and three spares in
+groups g10, g05 and g08, 100 to 290 ps a stage. Flat timing gives -636.7 ps
+at SS. Scan shift and the four-state reset and standby simulations pass on
+the new routed netlist as before.
+
+Sign-off's ``[frozen]`` of the top passes (12 of 12 with ``placement``
+kept and the two spare names listed under ``except``), but its figures
+count the two renamed flops as 2 cells added and 2 removed, against the
+goals of 0, although ``base_layers`` finds every cell in its place. These
+two goals stand in ``signoff/pending`` with a ``tool:`` reason.
+
 What was not run
 ----------------
 

@@ -436,17 +436,17 @@ is an estimate.
      - n/a
      - 0
      - 18,984 die
-     - 10 spare gates used, 38 nets rerouted, base layers and layers above
-       M6 held; passes every check that ran
+     - 7 spares and 3 freed start cells used, 36 nets rerouted (4c0da56),
+       base layers and layers above M6 held; passes every check that ran
    * - 032
      - top, revision ``eco3``
      - metal-only change, sign-off's layout, logic and timing groups
-     - 14a2232
-     - -1,068.3
-     - -12,100
-     - +6.1 (flow)
+     - 4c0da56
+     - -615.0
+     - -6,429
+     - +6.4
      - n/a
      - 0
      - 198,930 die
-     - 42 spare gates and 2 spare flops used, 95 nets rerouted; the
-       change's logic misses setup
+     - 27 spares, 9 freed start cells and 2 spare flops used, 89 nets
+       rerouted; the change's logic misses setup

@@ -48,11 +48,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The change's own logic changes the pins of 38 nets, and the route holds
+# The change's own logic changes the pins of 36 nets, and the route holds
 # every other net
 [[goal]]
 figure = "nets_rerouted"
-max = 38
+max = 36
 
 [[mode]]
 name = "func"

@@ -20,8 +20,10 @@ gds = "$build/eco3/top/final.gds"
 # them, and the renamed cells keep their masters and places.
 [frozen]
 start = "$build/eco2/top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
 layers = ["V0", "V7", "M8", "V8", "M9"]
+except = ["spare_g10_flop1", "spare_g10_flop0"]
+reason = "The two spare flops that the change uses are renamed to their registers, u_power.wake_count[4] and [5], so that equivalence pairs them. Each keeps its master and place, which base_layers confirms, so the start cell under its spare name is gone only by name."
 
 # Within 5 ps of eco1's sign-off (run 029: setup +36.6 ps, hold +5.2 ps),
 # so that eco2 and eco3 together lose no more than that
@@ -50,11 +52,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The change's own logic changes the pins of 95 nets, and the route holds
+# The change's own logic changes the pins of 89 nets, and the route holds
 # every other net
 [[goal]]
 figure = "nets_rerouted"
-max = 95
+max = 89
 
 [[mode]]
 name = "func"
