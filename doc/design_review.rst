@@ -462,7 +462,7 @@ cover is a simulation or a check that ran in full.
        CI runs them for the released default build and the newest patch set
        only.
      - CI's time in the README
-     - passes: CI took 738 s at commit 8460054, with the bench, mutants and coverage once for the default build and once for ``eco3``
+     - passes: CI took 658 s at commit 7fb996d, with the bench, mutants and coverage once for the default build and once for ``eco3``
    * - S-8
      - ``eco2`` changes the base layers after release 1.2, so "metal-only"
        holds only against a base that was never released, and release 1.3
