@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 26,000 cells of one engine
-cells = 52000
+# the planned 26,000 cells of one engine
+cells = 26000
 
 [limits]
 # 3% at 1.25 times the heaviest load is 2.4% at the workload's load,

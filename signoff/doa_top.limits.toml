@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 12,000 cells of the top logic
-cells = 24000
+# the planned 12,000 cells of the top logic
+cells = 12000
 
 [limits]
 # 3% at 1.25 times the heaviest load is 2.4% at the workload's load,
