@@ -288,8 +288,9 @@ CI_ENGINE = ci-engine+equivalence-engine+floorplan-rules-engine+early-engine-glo
 # Name its sign-off function checks of both levels and its bench checks here.
 # A target that ends in -source, such as its patched sources, is built before
 # the lanes start, because checks in several lanes read it. The function
-# checks go first, because they are the longest.
-CI_NEWEST = eco3-source function-top-eco3 function-engine-eco3 $(ECO3_CI)
+# checks go first, because they are the longest. The wake checks of the
+# testbench run on the RTL in a lane of their own.
+CI_NEWEST = eco-source function-top-eco1 function-engine-eco1 wake-bench-broken+wake-bench-power
 
 CI_CHECKS = function-top $(filter function-%,$(CI_NEWEST)) $(CI_ENGINE) function-engine \
             $(filter-out %-source function-%,$(CI_NEWEST)) early-top
@@ -302,7 +303,7 @@ test: $(filter %-source,$(CI_NEWEST))
 # released case generator does not know tests/cases/range, so the patched
 # generator checks every case folder (eco-cases-check).
 CHECKS_MORE = equivalence-magnitude+equivalence-multiplier+equivalence-magnitude-broken+equivalence-multiplier-broken+slvt-synth+floorplan-rules-broken \
-              $(ECO_MORE) floorplan-rules-compact bench eco3-bench proof-mutants+proof-mutants-broken model-test
+              $(ECO_MORE) floorplan-rules-compact bench wake-bench proof-mutants+proof-mutants-broken model-test
 
 checks-more: eco-source
 	CHECK_LOGS=$(BUILD)/checks-more CHECK_LANES=$(CI_LANES) bash tests/ci_checks.sh $(CHECKS_MORE)
@@ -645,10 +646,7 @@ flat-timing: $(TOP)/final.odb $(ENGINE_BE)/final.odb
 .PHONY: flat-timing
 
 include eco/eco.mk
-include eco/eco2.mk
-include eco/metal.mk
-include eco/release13.mk
-include eco/verify13.mk
+include eco/wake/wake.mk
 
 # Hand-off views of both levels
 # The views are taken from the routed databases and the sign-off runs as they
@@ -658,9 +656,7 @@ include eco/verify13.mk
 # variables at the top of this file name. REVISION=eco1 hands off the ECO
 # revision of the design of the specification instead, from the ECO's
 # routed databases and sign-off runs (make eco, signoff-engine-eco and
-# signoff-top-eco), into a folder of its own. REVISION=eco2 and eco3 hand
-# off release 1.3's revisions the same way, each with the spare-cell list of
-# both levels.
+# signoff-top-eco), into a folder of its own.
 REVISION ?=
 ifeq ($(REVISION),)
 HANDOFF := $(BUILD)/handoff
@@ -682,34 +678,8 @@ TOP_LEVEL := doa_top-eco1
 HANDOFF_PRODUCT := design of the specification, ECO revision eco1
 ENGINE_REVISION := --revision eco1 $(ECO_PATCHES) --frozen $(ENGINE_BE)/final.odb
 TOP_REVISION := --revision eco1 $(ECO_PATCHES) --frozen $(TOP)/final.odb
-else ifeq ($(REVISION)$(VARIANT),eco2)
-HANDOFF := $(BUILD)/handoff-eco2
-ROUTED_ENGINE := $(ECO2_ENGINE)
-ROUTED_TOP := $(ECO2_TOP)
-ENGINE_SIGNOFF_RUN := $(ECO2_ENGINE_SIGNOFF)
-TOP_SIGNOFF_RUN := $(ECO2_TOP_SIGNOFF)
-ENGINE_LEVEL := doa_engine-eco2
-TOP_LEVEL := doa_top-eco2
-HANDOFF_PRODUCT := design of the specification, ECO revision eco2 (spare cells)
-ENGINE_REVISION := --revision eco2 $(ECO_PATCHES) --start eco1 $(ECO_ENGINE)/final.odb
-TOP_REVISION := --revision eco2 $(ECO_PATCHES) --start eco1 $(ECO_TOP)/final.odb
-ENGINE_SPARE_LIST := $(ECO2_ENGINE)/$(SPARE_LIST_FILE)
-TOP_SPARE_LIST := $(ECO2_TOP)/$(SPARE_LIST_FILE)
-else ifeq ($(REVISION)$(VARIANT),eco3)
-HANDOFF := $(BUILD)/handoff-eco3
-ROUTED_ENGINE := $(ECO3_ENGINE)
-ROUTED_TOP := $(ECO3_TOP)
-ENGINE_SIGNOFF_RUN := $(ECO3_ENGINE_SIGNOFF)
-TOP_SIGNOFF_RUN := $(ECO3_TOP_SIGNOFF)
-ENGINE_LEVEL := doa_engine-eco3
-TOP_LEVEL := doa_top-eco3
-HANDOFF_PRODUCT := design of the specification, ECO revision eco3 (metal-only change on spare cells)
-ENGINE_REVISION := --revision eco3 $(ECO_PATCHES) $(ECO3_PATCHES) --start eco2 $(ECO2_ENGINE)/final.odb
-TOP_REVISION := --revision eco3 $(ECO_PATCHES) $(ECO3_PATCHES) --start eco2 $(ECO2_TOP)/final.odb
-ENGINE_SPARE_LIST := $(ECO3_ENGINE)/$(SPARE_LIST_FILE)
-TOP_SPARE_LIST := $(ECO3_TOP)/$(SPARE_LIST_FILE)
 else
-$(error REVISION is empty for the frozen design, or eco1, eco2 or eco3, which only the design of the specification has)
+$(error REVISION is empty for the frozen design, or eco1, which only the design of the specification has)
 endif
 
 # The ECO keeps the frozen grid and bumps, so every revision hands off the
@@ -799,19 +769,17 @@ $(HANDOFF_TOP)/doa_top.v: $(ROUTED_TOP)/final.def flow/handoff/export.tcl flow/c
 	rm $(@D)/doa_top.spef
 
 # Engine database, layout and timing views as the flow wrote them
-handoff-engine-copies: $(HANDOFF_ENGINE)/doa_engine.v $(ENGINE_SPARE_LIST)
+handoff-engine-copies: $(HANDOFF_ENGINE)/doa_engine.v
 	cp $(ROUTED_ENGINE)/final.odb $(HANDOFF_ENGINE)/doa_engine.odb
 	cp $(ROUTED_ENGINE)/final.gds $(HANDOFF_ENGINE)/doa_engine.gds
 	cp $(ROUTED_ENGINE)/doa_engine.lef $(HANDOFF_ENGINE)/doa_engine.lef
 	for corner in $(HANDOFF_CORNERS); do cp $(ROUTED_ENGINE)/doa_engine_$$corner.lib $(HANDOFF_ENGINE)/; done
 	cp power/doa_engine.upf $(HANDOFF_ENGINE)/
-	$(if $(ENGINE_SPARE_LIST),cp $(ENGINE_SPARE_LIST) $(HANDOFF_ENGINE)/doa_engine.spares.tsv)
 
-# Top database, layout, power intent, bumps, IR maps and spare cells
-handoff-top-copies: $(HANDOFF_TOP)/doa_top.v $(TOP_SPARE_LIST)
+# Top database, layout, power intent, bumps and IR maps
+handoff-top-copies: $(HANDOFF_TOP)/doa_top.v
 	cp $(ROUTED_TOP)/final.odb $(HANDOFF_TOP)/doa_top.odb
 	cp $(ROUTED_TOP)/final.gds $(HANDOFF_TOP)/doa_top.gds
-	$(if $(TOP_SPARE_LIST),cp $(TOP_SPARE_LIST) $(HANDOFF_TOP)/doa_top.spares.tsv)
 	rm -f $(HANDOFF_TOP)/doa_engine.upf
 	cp power/doa_top.upf $(HANDOFF_TOP)/
 	cp $(BUMP_MAP) $(HANDOFF_TOP)/doa_top.bumps.tsv
@@ -1025,15 +993,6 @@ else ifeq ($(REVISION),eco1)
 STAMPED_STAGES := synth engine engine_be top eco1 eco1/synth eco1/engine_be eco1/top
 BROKEN_STAMP := eco1/engine_be/eco.stamp
 BROKEN_STAMP_INPUT := flow/eco/engine.tcl
-else ifeq ($(REVISION),eco2)
-STAMPED_STAGES := synth engine engine_be top eco1 eco1/synth eco1/engine_be eco1/top eco2 eco2/engine_be eco2/top
-BROKEN_STAMP := eco2/engine_be/eco.stamp
-BROKEN_STAMP_INPUT := flow/eco/spares_engine.tcl
-else
-STAMPED_STAGES := synth engine engine_be top eco1 eco1/synth eco1/engine_be eco1/top eco2 eco2/engine_be eco2/top \
-                  eco3 eco3/synth eco3/engine_be eco3/top
-BROKEN_STAMP := eco3/engine_be/eco.stamp
-BROKEN_STAMP_INPUT := flow/eco/metal_engine.tcl
 endif
 
 handoff-broken: handoff-views $(foreach mode,$(BUDGET_MODES),$(HANDOFF_CHECKS)/budget.$(mode).ss.sdc \
@@ -1130,7 +1089,7 @@ handoff-broken: handoff-views $(foreach mode,$(BUDGET_MODES),$(HANDOFF_CHECKS)/b
 	  $(HANDOFF_BROKEN)/register.upf.log
 	@echo "handoff-broken: stamps of a copied build folder"
 	mkdir -p $(STAMP_BUILD)
-	for stage in $(filter-out eco1/% eco2/% eco3/%,$(STAMPED_STAGES)) signoff; do cp -rsL $(abspath $(BUILD))/$$stage $(STAMP_BUILD)/; done
+	for stage in $(filter-out eco1/%,$(STAMPED_STAGES)) signoff; do cp -rsL $(abspath $(BUILD))/$$stage $(STAMP_BUILD)/; done
 	for stamp in $$(cd $(BUILD) && find -H $(STAMPED_STAGES) -maxdepth 1 -name '*.stamp'); do \
 	  rm $(STAMP_BUILD)/$$stamp; sed 's|  $(BUILD)/|  $(STAMP_BUILD)/|' $(BUILD)/$$stamp > $(STAMP_BUILD)/$$stamp; done
 	sed -i -E 's|^[0-9a-f]{12}(.*  $(subst .,\.,$(BROKEN_STAMP_INPUT)))$$|000000000000\1|' $(STAMP_BUILD)/$(BROKEN_STAMP)

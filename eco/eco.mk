@@ -1,9 +1,10 @@
 # ECO revision 1: the dynamic-range stop
-# The frozen design's sources stay as released. The patches in eco/ are
-# applied to a copy, from which the revision is synthesized and simulated.
+# The frozen design's sources stay as they are. The patches in eco/ and the
+# testbench's wake checks are applied to a copy, from which the revision is
+# synthesized and simulated.
 ECO := $(BUILD)/eco1
 ECO_SOURCE := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/*.patch)) eco/wake/tb.patch
 ECO_COPIED := rtl model tb
 
 $(ECO)/source.stamp: FORCE
@@ -14,7 +15,7 @@ $(ECO_SOURCE)/applied: $(ECO)/source.stamp
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
 	touch $@
 
 eco-source: $(ECO_SOURCE)/applied
@@ -296,4 +297,3 @@ print-eco-checks:
 
 include eco/bench.mk
 
-include eco/eco3.mk
