@@ -147,20 +147,22 @@ Standby
 -------
 
 In standby the top keeps running on ``clk``. Register writes still land,
-because the configuration logic is always on. A snapshot or table packet
-waits at its header with ``s_axis_tready`` low until the engines run again,
-and it holds back every packet behind it. To keep the input stream moving,
-stop sending snapshots before you lower ``pwr_req``.
+because the configuration logic is always on. The block takes the header of
+a snapshot or table packet and the beat after it, and then holds
+``s_axis_tready`` low until the engines run again, so the packet holds back
+every packet behind it. To keep the input stream moving, stop sending
+snapshots before you lower ``pwr_req``.
 
 Reset
 -----
 
 ``rst_n`` is synchronized in the block and takes effect at the second rising
 edge of ``clk`` after it falls. Every flop has a synchronous reset, so
-``clk`` must run while ``rst_n`` is low. The reset clears the whole top and
-returns the engines to off, and packets and results in flight are lost. No
-port makes a transfer while the logic behind it is in reset, and
-``s_axis_tready`` can be high in the first cycle after the release.
+``clk`` must run while ``rst_n`` is low. Hold ``rst_n`` low for at least two
+rising edges of ``clk``. The reset clears the whole top and returns the
+engines to off, and packets and results in flight are lost. No port makes a
+transfer while the logic behind it is in reset, and ``s_axis_tready`` can be
+high in the first cycle after the release.
 
 You can reset the chip with the rail on. If ``pwr_req`` is still high, the
 block accepts the rail as it is and wakes the engines again at once, and you

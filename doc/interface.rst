@@ -79,7 +79,8 @@ Input packets
 
 Every packet starts with a header beat. Bits 3 to 0 of the header give the
 packet kind. The other header bits are listed below and every bit that is
-not listed is reserved and ignored.
+not listed is reserved and ignored. Bits of a data beat that are not listed
+are ignored too.
 
 .. list-table::
    :header-rows: 1
@@ -223,12 +224,12 @@ Entry ``3*b + k`` of data beat ``b`` lies in bits ``40*k+33`` to ``40*k``.
 
 The distributor holds a table packet at its header until every engine is
 idle, which means that no snapshot is held or in flight and no cell is being
-processed or waiting to leave. It then broadcasts the packet to all eight
-engines, and the committed ``psf_scale`` travels with it. At the packet's
-end every engine computes its response table (the response fill) and marks
-its table valid. A table packet whose ``tlast`` is not on data beat 63 marks
-the table not valid in every engine and starts no fill. New calibration and
-positions therefore always take effect at a cell boundary.
+processed or waiting to leave its engine. It then broadcasts the packet to
+all eight engines, and the committed ``psf_scale`` travels with it. At the
+packet's end every engine computes its response table (the response fill)
+and marks its table valid. A table packet whose ``tlast`` is not on data
+beat 63 marks the table not valid in every engine and starts no fill. New
+calibration and positions therefore always take effect at a cell boundary.
 
 The table is not valid after the engines are powered up or reset. A snapshot
 that reaches an engine whose table is not valid is answered with one refused
@@ -238,8 +239,9 @@ Standby
 ~~~~~~~
 
 While the engines are off or shutting down, a snapshot or table packet waits
-at its header, with ``s_axis_tready`` low, until the engines run again.
-Packets ahead of it in the stream are not affected.
+at its header. Its header and the beat after it are taken, and
+``s_axis_tready`` then stays low until the engines run again. Packets ahead
+of it in the stream are not affected.
 
 Output beats
 ------------
@@ -290,7 +292,8 @@ Fields that the table does not fill for a kind are zero.
   and the derivative ``compact`` leave these fields zero. A spectrum of zeros
   still gives bin (0, 0) and level 0, by the tie rule.
 * A refused cell leaves as one beat of kind 2, with reason 0 for a table that
-  is not valid and 1 for a malformed snapshot.
+  is not valid and 1 for a malformed snapshot. A malformed snapshot gets
+  reason 1 even when the table is not valid.
 * A fault beat (kind 3) is described under power below. Its tag and engine
   fields are zero and ``index`` is 0. A burst cut short by a fault ends with
   a generated beat of kind 3, index 1, carrying the cell's tag and engine,
@@ -415,7 +418,7 @@ a rail that is already up after reset is accepted.
      - to off when every engine is idle and every target has left the port; to fault as in run
    * - fault
      - clamped, reset, clock stopped
-     - to off once the fault beat has been sent
+     - to off at the edge after the fault beat is taken
 
 The wake lasts 64 cycles in release 1.3. It starts at the first rising edge
 at which the sequencer takes ``pwr_req`` high on a good rail, and ``pwr_ack``
@@ -443,14 +446,19 @@ the last three cycles of a wake is confirmed only after the wake has ended, so
 it is taken in run: ``pwr_ack`` rises at the end of the wake and falls with
 the fault. The clamps close, every cell held by an engine is dropped, every
 burst that was cut is closed by its generated beat, and then one fault beat
-leaves with ``tlast`` set. ``pwr_ack`` falls with the fault. Beats of an open
-burst that left an engine shortly before the clamps closed can come from a
-failing rail. The clamps close at the fourth rising edge after ``pwr_good``
-falls, and a beat taken by a station in that window can still cross the spine
-after a cut beat of a station further west has started. Target beats that
-leave the port in the twelve cycles before the first cut or fault beat must
-therefore not be trusted. A packet that is being forwarded to an engine when
-the fault comes is consumed to its end and gets no answer.
+leaves with ``tlast`` set. ``pwr_ack`` falls with the fault. A packet that is
+being forwarded to an engine when the fault comes is consumed to its end and
+gets no answer. A table packet that the distributor still holds at its header
+waits and is broadcast after the next wake.
+
+The clamps close at the fourth rising edge after ``pwr_good`` falls, so a beat
+that a station takes from an engine at that edge or at one of the three before
+it can come from a failing rail. Such a beat can leave the port before or
+after the cut beats, and it is always among the last 14 beats before the fault
+beat. From that beat on, no more engine beats reach the port than the result
+path holds, which is ten (two in each of the four stations and two in the
+output register), and each station adds at most one cut beat. Target beats
+among the last 14 beats before the fault beat must therefore not be trusted.
 
 Resets
 ------
@@ -492,7 +500,9 @@ Order where requests meet
    * - table write while cells are held
      - the table packet waits until every engine is idle
    * - several engines with a free half
-     - an idle engine first, then round robin from the engine after the last one chosen
+     - an idle engine first, else one with a free half. Among idle engines,
+       and then among engines with a free half, the first after the last one
+       chosen is taken.
    * - two engines' bursts at one station, or a station and the chain
      - round robin between packets; a granted burst keeps the output until its ``tlast``
    * - results of different engines
