@@ -364,7 +364,8 @@ Release 1.3
 The spare cells and the metal-only ECO were reviewed by reading before any
 of them was built. The rows below follow the same rule. No layout of
 ``eco2`` or ``eco3`` has been signed off, so a row passes only where its
-cover is a simulation or a check that ran in full.
+cover is a simulation or a check that ran in full. Release 1.3 is deferred,
+and the covers below ran at commit 22516ae, where its patches apply.
 
 .. list-table::
    :header-rows: 1

@@ -68,12 +68,12 @@ Release 1.2 changes neither these ports nor the engine's LEF pins. Its new
 register reaches the engine in header bits that were zero before (see `Load
 beats`_).
 
-Release 1.3 does not change them either. Its empty beat carries the
-elevation, azimuth and level of the cell's peak in ``result_data`` bits 23 to
-0, which the engines of releases 1.0 to 1.2 and of the derivative ``compact``
-leave zero. The loop controller writes the peak's fields into the target
-buffer at every decide that writes a beat, where earlier releases wrote them
-only for a target, so the buffer and the level coding are unchanged.
+Release 1.3, which is deferred, does not change them either. Its empty beat
+carries the elevation, azimuth and level of the cell's peak in ``result_data``
+bits 23 to 0, which the engines of release 1.2.1 and of the derivative
+``compact`` leave zero. The loop controller writes the peak's fields into the
+target buffer at every decide that writes a beat, where earlier releases wrote
+them only for a target, so the buffer and the level coding are unchanged.
 
 Load beats
 ----------
@@ -144,5 +144,4 @@ Clock and reset
 The top gates each engine's clock with ``clock_gate``, enabled while the
 sequencer runs the engine and whenever ``scan_en`` is high. ``rst`` is held
 for a wake of 64 cycles with the clock running before the clamps open, so
-the engine sees 64 rising edges in reset (16 in releases 1.0 to 1.2 and the
-derivative ``compact``).
+the engine sees 64 rising edges in reset.

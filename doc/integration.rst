@@ -113,9 +113,14 @@ The sequencer counts these cycles of ``clk``:
      - cycles
    * - ``pwr_good`` through its synchronizer
      - 2
+   * - ``pwr_good`` rising, with ``pwr_req`` already high, to the wake
+     - the wake starts at the third rising edge
    * - ``pwr_req`` sampled high, with ``pwr_good`` seen, to ``pwr_ack`` high
-     - 64 in release 1.3 (16 in releases 1.0 to 1.2 and the derivative),
-       with the engine clock running and ``rst`` held throughout
+     - 64, the wake, with the engine clock running and ``rst`` held
+       throughout (64 engine clock edges in reset)
+   * - ``pwr_good`` rising, with ``pwr_req`` already high, to ``pwr_ack``
+       high
+     - 3 + 64 = 67 rising edges
    * - clamps open and ``rst`` released
      - at the edge at which ``pwr_ack`` rises
    * - ``pwr_req`` sampled low to ``pwr_ack`` low
@@ -124,6 +129,9 @@ The sequencer counts these cycles of ``clk``:
      - at the edge at which ``pwr_ack`` falls
    * - ``pwr_good`` low before a loss is confirmed
      - two synchronized samples in a row, so at least 3 cycles
+   * - ``pwr_good`` falling to the fault, with the clamps closed and
+       ``pwr_ack`` low
+     - at the fourth rising edge
 
 Hold ``pwr_req`` low until ``pwr_ack`` has fallen and the rail-off is
 complete. After a chip reset, also hold it low until any rail-off that was in
@@ -132,9 +140,8 @@ synchronized low samples in a row, since the block ignores a shorter low.
 
 If you lower ``pwr_req`` during a wake, the wake still runs to its end and
 ``pwr_ack`` stays low. Keep VDD_AE up until the wake has ended, 64 cycles
-(16 in releases 1.0 to 1.2 and the derivative) after the edge that took
-``pwr_req``, because the block takes a rail-off inside the wake as a loss of
-``pwr_good`` and sends a fault beat.
+after the edge that took ``pwr_req``, because the block takes a rail-off
+inside the wake as a loss of ``pwr_good`` and sends a fault beat.
 
 If ``pwr_good`` is lost while the engines are on, the block closes the
 clamps, drops every cell that the engines hold, closes any burst that was cut
@@ -581,7 +588,9 @@ the engine's ports and LEF pins. Release 1.2 is built as an ECO on the
 layout of release 1.1 and signed off as ``doa_engine-eco1`` and
 ``doa_top-eco1``. The views of the ECO revision replace release 1.1's.
 Do not mix views of the two releases, since the netlists, parasitics and GDS
-differ even where the pins are the same.
+differ even where the pins are the same. The ECO revision as delivered is
+release 1.2.1, the product of record, with the wake of 64 cycles given under
+`Power handshake`_.
 
 The ECO adds scan flops to both levels and spreads them over the chains, so
 the chain lengths and polarities of release 1.2 are those that the chain
@@ -632,21 +641,12 @@ release 1.1's were.
 Release 1.3
 -----------
 
-Release 1.3 makes two changes to release 1.2, which software and the power
-controller see.
-
-The engines stay in wake for 64 cycles in place of 16, so ``pwr_ack`` rises
-48 cycles later after each ``pwr_req``. The rail at the engines farthest
-from the regulator settles up to 40 ns after power-good, and the longer wake
-gives every engine at least 16 reset edges on a settled rail. Both ends of
-the wake, to run and to off, come after the 64 cycles, so the rule above on
-lowering ``pwr_req`` during a wake applies to the whole 64 cycles. A loss of
-``pwr_good`` in the wake still gives a fault beat at once. A loss in the last
-three cycles of the wake is confirmed in run, so ``pwr_ack`` rises at the
-end of the wake and then falls with the fault.
-
-An empty cell's beat (kind 1) now carries its cell's peak, which lies below
-the threshold, so that you can estimate each cell's noise floor:
+Release 1.3 is deferred, and no product delivered from this checkout has
+it. Its patches, scripts, sign-off configurations and cases stay in the tree
+outside the build, and they run at commit 22516ae, whose build gave the
+figures below. The change that software sees is in an empty cell's beat
+(kind 1), which carries its cell's peak, below the threshold, so that you can
+estimate each cell's noise floor:
 
 .. list-table::
    :header-rows: 1
@@ -665,9 +665,10 @@ the threshold, so that you can estimate each cell's noise floor:
      - 14:0
      - level of the peak's magnitude, coded as a target's level
 
-Releases 1.0 to 1.2 and the derivative leave these fields zero, so software
-that ignores them sees no change. Every other beat is as in release 1.2. The
-ports, budgets, clamps and the engine's ports and LEF pins do not change.
+Release 1.2.1 and the derivative leave these fields zero, so software that
+ignores them sees no change. Every other beat is as in release 1.2.1. The
+ports, budgets, power sequence, clamps and the engine's ports and LEF pins
+do not change.
 
 Spare cells
 ~~~~~~~~~~~
@@ -732,24 +733,24 @@ flips with each one. The chain lengths and polarities of release 1.3 are
 those that the chain tracer gives for ``eco3``.
 
 To use the spares for a fix of your own, start from ``eco3``'s databases and
-its spare-cell list from ``make handoff REVISION=eco3``, which gives every
-spare's name, function, group and place and whether ``eco3`` used it. Take
-the free spares of the group nearest the logic that the fix reads. Disconnect
-each one's inputs from ``spare_g<NN>_low`` before you wire them, and leave
-the cells where they are. A spare flop that becomes an RTL register must be
-renamed to the register's name, so that equivalence pairs them, and the
-rename must be listed as an exception of the revision's ``[frozen]`` table.
-Route only the nets whose pins change, on the level's own layers, and mend
-hold with the spare delay cells. A start cell that a fix leaves without loads
-can be tied to its nearest group's ``spare_g<NN>_low`` and becomes a spare in
-turn, which is what ``eco3`` does.
+its spare-cell list from ``make handoff REVISION=eco3`` at commit 22516ae,
+which gives every spare's name, function, group and place and whether ``eco3``
+used it. Take the free spares of the group nearest the logic that the fix
+reads. Disconnect each one's inputs from ``spare_g<NN>_low`` before you wire
+them, and leave the cells where they are. A spare flop that becomes an RTL
+register must be renamed to the register's name, so that equivalence pairs
+them, and the rename must be listed as an exception of the revision's
+``[frozen]`` table. Route only the nets whose pins change, on the level's own
+layers, and mend hold with the spare delay cells. A start cell that a fix
+leaves without loads can be tied to its nearest group's ``spare_g<NN>_low``
+and becomes a spare in turn, which is what ``eco3`` does.
 
 Derivative compact
 ------------------
 
 The derivative ``compact`` has the same ports, budgets, power sequence,
-clamps, scan chains and timing views as release 1.1 of the design of the
-specification. Only its outline, bumps and the figures that follow them
+clamps, scan chains and timing views as the design of the specification
+without the ECO. Only its outline, bumps and the figures that follow them
 differ. Its engine core is 2,500 sites wide in place of 3,008, and the
 engine's pins stay on the spine edge in the same order.
 
@@ -793,10 +794,10 @@ folder (``build/compact/handoff/doa_top``), since its bumps sit elsewhere on
 a narrower die. At 1.25 times the load its VDD_AE drops 1.25 x (1.30% + 0.30%) = 2.0%
 against the 3% target.
 
-The derivative keeps release 1.1's function and is not part of releases 1.2
-and 1.3. It does not have ``dynamic_range``, and it ignores a write to 0x03 as
-it ignores any unknown address. Its wake lasts 16 cycles, and its empty beat
-carries no peak.
+The derivative is not part of releases 1.2, 1.2.1 and 1.3. It does not have
+``dynamic_range``, and it ignores a write to 0x03 as it ignores any unknown
+address. Its empty beat carries no peak, and its wake lasts 64 cycles, as in
+release 1.2.1.
 
 Estimates
 ---------

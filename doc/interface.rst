@@ -288,9 +288,9 @@ Fields that the table does not fill for a kind are zero.
 * A cell whose first peak is below the threshold leaves as one empty beat
   (kind 1). In release 1.3 the empty beat carries the elevation, azimuth and
   level of that peak, which is the strongest bin of the cell's spectrum, so
-  that you can follow the noise floor cell by cell. Releases 1.0, 1.1 and 1.2
-  and the derivative ``compact`` leave these fields zero. A spectrum of zeros
-  still gives bin (0, 0) and level 0, by the tie rule.
+  that you can follow the noise floor cell by cell. Release 1.3 is deferred,
+  and release 1.2.1 and the derivative ``compact`` leave these fields zero.
+  A spectrum of zeros still gives bin (0, 0) and level 0, by the tie rule.
 * A refused cell leaves as one beat of kind 2, with reason 0 for a table that
   is not valid and 1 for a malformed snapshot. A malformed snapshot gets
   reason 1 even when the table is not valid.
@@ -409,7 +409,7 @@ a rail that is already up after reset is accepted.
    * - wake
      - clock running, ``rst`` held, clamped
      - to run after 64 cycles, or to off after 64 cycles if ``pwr_req`` has
-       fallen (16 cycles in releases 1.0, 1.1 and 1.2 and the derivative)
+       fallen
    * - run
      - running, clamps open, ``pwr_ack`` high
      - to drain when ``pwr_req`` falls; to fault on a confirmed loss of ``pwr_good``
@@ -420,13 +420,14 @@ a rail that is already up after reset is accepted.
      - clamped, reset, clock stopped
      - to off at the edge after the fault beat is taken
 
-The wake lasts 64 cycles in release 1.3. It starts at the first rising edge
-at which the sequencer takes ``pwr_req`` high on a good rail, and ``pwr_ack``
-rises at the edge that ends it, 64 edges later, when the clamps open and
-``rst`` is released. The engine sees 64 rising edges of its clock with
-``rst`` high. ``pwr_req`` is read only at the last edge, so a wake that
-``pwr_req`` has left still runs its 64 cycles and then ends in off, with
-``pwr_ack`` low throughout.
+The wake lasts 64 cycles in both delivered products, release 1.2.1 and the
+derivative ``compact``. It starts at the first rising edge at which the
+sequencer takes ``pwr_req`` high on a good rail, and ``pwr_ack`` rises at the
+edge that ends it, 64 edges later, when the clamps open and ``rst`` is
+released. The engine sees 64 rising edges of its clock with ``rst`` high.
+``pwr_req`` is read only at the last edge, so a wake that ``pwr_req`` has
+left still runs its 64 cycles and then ends in off, with ``pwr_ack`` low
+throughout.
 
 The seen-low flag is cleared when drain or wake ends in off, and set again by
 any confirmed low of ``pwr_good``. A fault therefore leaves it set, and the

@@ -249,6 +249,12 @@ take a further 26,259. ``LANES`` stays at 4, since it is the only count that
 meets the 25,700-cycle limit (see `Cycle budget`_). Neither level is padded
 or cut to approach the estimate.
 
+Sign-off's size check fails a level whose synthesized cells exceed 1.5 times
+the specification's limit, which is 26,000 cells for the engine and 12,000
+for the top. The engine, with 44,718 cells (44,282 in ``eco1``, runs 024 and
+029), misses it against 39,000 because of the squarers and lanes above, and
+the miss is listed in ``signoff/pending``.
+
 .. list-table:: Engine cells at synthesis, by unit
    :header-rows: 1
    :widths: 50 20
@@ -565,11 +571,10 @@ asynchronous one.
        logic behind the port is in reset.
    * - ``rst``
      - Driven only by the sequencer. It is held for a wake of 64 cycles
-       with the engine clock running before the clamps open (16 in releases
-       1.0 to 1.2 and the derivative, see `Wake length`_). It clears the
-       engine's control state and its table-valid flag, and leaves the
-       SRAMs as they are: from the first clock edge in reset on, no SRAM of
-       the engine is enabled.
+       with the engine clock running before the clamps open (see
+       `Wake length`_). It clears the engine's control state and its
+       table-valid flag, and leaves the SRAMs as they are: from the first
+       clock edge in reset on, no SRAM of the engine is enabled.
 
 The chip reset presets the sequencer's flag that records a low
 ``pwr_good``, so a rail that is already up after a reset is accepted. The
@@ -629,20 +634,20 @@ Wake length
 The wake is as long as the rail needs. After the regulator raises
 power-good, the rail at the engines farthest from the regulator settles up to
 40 ns later, which is 43 cycles at 943 ps. An engine needs at least 16 rising
-edges in reset on a settled rail to clear its control state. Release 1.3
-holds the wake for 64 cycles, so at least 64 - 43 = 21 of its reset edges fall
-on a settled rail even if the wake starts at the edge at which power-good
-rises. In fact it starts two or three edges later, behind the synchronizer,
-which only adds margin. Releases 1.0 to 1.2 and the derivative hold the wake
-for 16 cycles, which in that case leaves no reset edge on a settled rail.
+edges in reset on a settled rail to clear its control state. The sequencer
+therefore holds the engines in wake (clock running, ``rst`` held, clamped)
+for 64 cycles, in release 1.2.1 and in the derivative alike. When
+``pwr_req`` is already high, the wake starts at the third rising edge after
+power-good rises, behind the synchronizer, so at least 24 of the 64 reset
+edges fall on a settled rail. Even a wake that started at the edge at which
+power-good rises would leave 64 - 43 = 21.
 
-The wake counter counts from 0 in the wake's first cycle, so the 64-cycle
-wake needs two more counter bits (``wake_count[5:4]``) and a terminal count
-of 63 in place of 15. Both exits of the wake, to run and to off, are taken at
-that count. A confirmed loss of ``pwr_good`` leaves the wake for fault at
-once, whatever the count. The longer wake adds 48 cycles to every power-up
-and none to a cell, so the cycle budget and ``FIGURE cell_cycles`` do not
-change.
+The six-bit ``wake_count`` counts from 0 in the wake's first cycle, so the
+terminal count is 63. Both exits of the wake, to run and to off when
+``pwr_req`` has fallen, are taken at that count. A confirmed loss of
+``pwr_good`` leaves the wake for fault at once, whatever the count. The wake
+costs 64 cycles at every power-up and none in a cell, so the cycle budget
+and ``FIGURE cell_cycles`` do not depend on it.
 
 IR budget
 ~~~~~~~~~
@@ -772,6 +777,25 @@ completed cells.
 CI runs the bench on the RTL at every landing. Mutants are run from the first
 landing at which the testbench passes, and coverage from RTL freeze on.
 
+The testbench is locked as released, so its wake checks are a patch,
+``eco/wake/tb.patch``, that make applies to a copy. ``make wake-bench`` runs
+the patched testbench on the RTL of the design of the specification and of
+the derivative. The patch is also among ``eco1``'s patches, so sign-off's
+bench of ``eco1`` runs it too. In every run the patched testbench checks at
+every wake that ``pwr_ack`` rises only after a whole wake of 64 cycles.
+
+The power probes reach inside the RTL, so they run only in ``make bench``
+and ``make wake-bench``. In the patched testbench they count each engine's
+rising clock edges with ``rst`` high. Each wake must give exactly 64,
+whether it ends in run or in off, unless a loss of ``pwr_good`` or a chip
+reset cuts it, and an engine may leave reset only after at least 16 such
+edges that come 43 cycles or more after ``pwr_good`` rose. The ``fault``,
+``sequence`` and ``standby`` runs contain a wake that starts when
+``pwr_good`` rises with ``pwr_req`` high, and a recovery from a fault with
+``pwr_req`` held high, and each of these wakes gives 24 reset edges on a
+settled rail. ``make wake-bench-broken`` builds the testbench with a wake of
+16 cycles and must fail.
+
 The project's own scripts cover what the sign-off command does not measure.
 
 .. list-table::
@@ -787,6 +811,9 @@ The project's own scripts cover what the sign-off command does not measure.
        always-on flop is unknown, and the targets are correct after power-up
    * - four-state reset simulation
      - no control output is unknown after reset
+   * - both four-state simulations
+     - every whole wake holds each engine's ``rst`` high, with its clamps
+       closed, for exactly 64 edges of its clock
    * - flat timing
      - setup and hold close across the hierarchy with the engines' own
        clock trees
@@ -849,13 +876,13 @@ holds the records.
 RTL freeze
 ----------
 
-The RTL under ``rtl/`` is frozen as it stands since commit 83a8252. The
-runs of both levels to GDS and sign-off called for no change to it. From now
-on an RTL change needs a reason from a report, a design review finding or a
-failing test, named in its commit message and recorded in ``runs/``.
-Release 1.2 leaves ``rtl/`` as it is and carries its change as a patch (see
-`Release 1.2 ECO`_), and release 1.3 carries its own as a second patch set
-on top of it (see `Release 1.3 change request`_).
+The RTL under ``rtl/`` is frozen. An RTL change needs a reason from a
+report, a design review finding or a failing test, named in its commit
+message and recorded in ``runs/``. The 64-cycle wake of `Wake length`_ is in
+``rtl/`` itself, so every product has it. Release 1.2 leaves ``rtl/`` as it
+is and carries its change as a patch (see `Release 1.2 ECO`_). Release 1.3,
+whose changes are a second patch set, is deferred (see
+`Release 1.3 change request`_).
 
 The outlines that 54% engine utilization gives are under `Die`_: a die of
 18,984 um² for ``doa_engine`` and 198,930 um² for ``doa_top``, as
@@ -866,19 +893,21 @@ Release 1.2 ECO
 
 Release 1.2 adds the dynamic-range stop to the design of the specification
 as an ECO on the frozen layout of release 1.1. The derivative ``compact`` is
-not changed and keeps release 1.1's function.
+not changed by the ECO and has no dynamic-range stop. The ECO revision
+``eco1``, built from ``rtl/`` with its 64-cycle wake, is release 1.2.1, the
+product of record.
 
-The frozen design is release 1.1's default build. Its RTL, testbench,
-constraints and flow scripts stay as they are, so ``make`` rebuilds its
-routed databases exactly, and those databases are the ECO's start. Every
-change to the RTL, the reference model or the testbench is a patch in
-``eco/``, which ``make`` applies to a copy under ``build/eco1/``. The
-patched RTL is synthesized separately, as the reference for equivalence
-checking (``files.synth`` of the ECO configurations) and as the source of
-the new logic. The RTL adds 8 flops to the top (the staging and committed
-``dynamic_range``) and 84 to each engine (two 4-bit shadows, the cell's held
-copy, the held exponent, a pending flag, the armed flag and the 64-bit
-bound).
+The frozen design is the default build, which is release 1.1's design with the
+wake of `Wake length`_. The ECO does not patch its RTL, testbench, constraints
+or flow scripts, so ``make`` rebuilds its routed databases exactly, and those
+databases are the ECO's start. Every change to the RTL, the reference model or
+the testbench is a patch in ``eco/``, which ``make`` applies to a copy under
+``build/eco1/``. The patched RTL is synthesized separately, as the reference
+for equivalence checking (``files.synth`` of the ECO configurations) and as
+the source of the new logic. The RTL adds 8 flops to the top (the staging and
+committed ``dynamic_range``) and 84 to each engine (two 4-bit shadows, the
+cell's held copy, the held exponent, a pending flag, the armed flag and the
+64-bit bound).
 
 The ECO is a scripted stage on each routed database, the engine first and
 then the top with the ECO engine's views. It is separate from the routing
@@ -929,8 +958,14 @@ derivative, whose inputs the ECO does not touch, keeps its sign-off of run
 Release 1.3 change request
 --------------------------
 
-Release 1.3 makes two changes to the function of release 1.2. Both are
-absent from releases 1.0, 1.1 and 1.2 and from the derivative ``compact``.
+Release 1.3 is deferred. Its patches, scripts, sign-off configurations and
+cases stay in the tree outside the build and CI, and they run at commit
+22516ae, which this section and `Release 1.3 spare cells`_ describe. At that
+commit ``rtl/`` held a wake of 16 cycles, so release 1.3's patches add the
+wake hold on top of release 1.2's RTL as it was then. Every delivered
+product now has the wake hold in ``rtl/`` (see `Wake length`_), so the
+empty-cell peak is the one change of function that release 1.3 would bring
+to release 1.2.1.
 
 .. list-table::
    :header-rows: 1
@@ -951,10 +986,11 @@ absent from releases 1.0, 1.1 and 1.2 and from the derivative ``compact``.
 
 The interface document gives both at the ports. The changes are built as a
 metal-only ECO on spare cells (see `Release 1.3 spare cells`_), so the RTL
-change is kept to what those cells can hold. The top gains exactly two flops (``wake_count[5:4]``), the
-two incrementer bits that feed them and a new terminal count. The engine gains no flop, and
-only the select of the peak's fields in the loop controller changes. No
-register is renamed and nothing else is restructured.
+change is kept to what those cells can hold. The top gains exactly two flops
+(``wake_count[5:4]``), the two incrementer bits that feed them and a new
+terminal count. The engine gains no flop, and only the select of the peak's
+fields in the loop controller changes. No register is renamed and nothing
+else is restructured.
 
 The RTL, model and testbench changes are a second set of patches in
 ``eco/eco3/``, which ``make eco3-source`` applies on top of release 1.2's
@@ -974,10 +1010,10 @@ a wake), ``early`` runs the empty cells of ``tests/cases/peak`` at both edge
 azimuths and every elevation, with and without the dynamic-range stop, and
 ``config`` and ``early`` compare the released streams with release 1.3's
 results in ``tests/cases/peak_results``. Every run checks that ``pwr_ack``
-rises only after a whole wake of 64 cycles. The four-state reset and standby
-simulations take the wake's length as a parameter, 64 in their release 1.3
-targets (``make eco3-reset-sim`` and ``eco3-standby-sim``), which count the
-engine's edges in reset and time ``pwr_ack`` to the edge.
+rises only after a whole wake of 64 cycles, and the four-state reset and
+standby simulations of release 1.3 (``make eco3-reset-sim`` and
+``eco3-standby-sim``) count the engine's edges in reset and time ``pwr_ack``
+to the edge.
 
 Release 1.3 spare cells
 -----------------------
@@ -1137,8 +1173,8 @@ registers that lie far apart (run 029). The groups are therefore placed by
 reach. Every register of the engine has a full group within 20 um, and every
 unit of the spine within 40 um.
 
-The wake hold of release 1.3 (see `Wake length`_) fits one group. It widens
-``wake_count`` from 4 to 6 bits and needs the two flops of
+The wake hold as release 1.3's patches make it at commit 22516ae fits one
+group. It widens ``wake_count`` from 4 to 6 bits and needs the two flops of
 ``wake_count[5:4]``, an XOR2 and an XNOR2 for their increments, an AND2 for
 the carry into bit 5, an AND3 for the terminal count of 63 and a gate for
 each new bit that clears it outside the wake and in reset. That is eight of
