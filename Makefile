@@ -14,11 +14,15 @@ BUILD := build
 PRODUCT :=
 SIGNOFF_VARS :=
 PICTURES := doc/pictures
+TOP_DESIGN := design.json
+ENGINE_DESIGN := designs/doa_engine.json
 else ifeq ($(VARIANT),compact)
 BUILD := build/compact
 PRODUCT := -compact
 SIGNOFF_VARS := -D variant=compact
 PICTURES := doc/pictures/compact
+TOP_DESIGN := designs/doa_top-compact.json
+ENGINE_DESIGN := designs/doa_engine-compact.json
 else
 $(error VARIANT is empty for the design of the specification, or compact)
 endif
@@ -30,11 +34,13 @@ TOP_SIGNOFF := $(BUILD)/signoff/$(TOP_NAME)
 ENGINE_OUTLINE ?= flow/engine/outline$(PRODUCT).tcl
 
 # RTL lists from the design files
+# The derivative's design files take the sequencer and the testbench from a
+# copy with the wake's patches (eco/wake/wake.mk).
 rtl_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(f for f in json.load(open("$(1)"))["files"] if not f.startswith("sim/")))')
 ENGINE_RTL = $(call rtl_files,designs/doa_engine.json)
-TOP_RTL = $(call rtl_files,design.json)
-BENCH_FILES = $(shell $(PYTHON) -c 'import json; d=json.load(open("design.json")); print(" ".join(d["files"] + [f for m in d["macros"] for f in m["model"]] + d["bench"]["files"]))')
-BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(p.split()[0].removeprefix("+test=") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+TOP_RTL = $(call rtl_files,$(TOP_DESIGN))
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; d=json.load(open("$(TOP_DESIGN)")); print(" ".join(d["files"] + [f for m in d["macros"] for f in m["model"]] + d["bench"]["files"]))')
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(p.split()[0].removeprefix("+test=") for p in json.load(open("$(TOP_DESIGN)"))["bench"]["plusargs"]))')
 
 # Content stamps
 # A stage is redone when the hash of its inputs changes, not when their dates
@@ -70,8 +76,8 @@ $(BUILD)/synth/engine/doa_engine.v: $(BUILD)/synth/engine.stamp
 	$(SYNTHESIZE) engine $(@D) $(THREADS) $(@D)/files.txt > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@sed -n 2,5p $(@D)/results.rpt
 
-$(BUILD)/synth/top.stamp: FORCE
-	$(call stamp,tools/synth.tcl constraints/doa_top.*.sdc design.json $(TOP_RTL))
+$(BUILD)/synth/top.stamp: FORCE $(if $(VARIANT),$(BUILD)/wake/src/applied)
+	$(call stamp,tools/synth.tcl constraints/doa_top.*.sdc $(TOP_DESIGN) $(TOP_RTL))
 
 $(BUILD)/synth/top/doa_top.v: $(BUILD)/synth/top.stamp
 	@mkdir -p $(@D)
@@ -500,18 +506,22 @@ TOP_NETLIST ?= $(BUILD)/synth/top/doa_top.v
 ENGINE_SIM_FILES = $(shell $(PYTHON) -c 'import json; d=json.load(open("designs/doa_engine.json")); print(" ".join(d["files"] + [m for x in json.load(open("design.json"))["macros"] for m in x["model"]]))')
 MEMORY_MODELS = $(wildcard sim/models/*.sv)
 
+# Wake length of the product, 16 cycles as released and 64 with the wake's
+# patches, which the derivative carries
+SIM_WAKE = $(GATESIM_PARAMETER) WAKE_CYCLES=$(if $(VARIANT),64,16)
+
 standby-sim: $(TOP_NETLIST)
 	@mkdir -p $(GATESIM_DIR)/standby
 	$(PYTHON) tests/standby/engine_state.py --design designs/doa_engine.json --out $(GATESIM_DIR)/standby/engine_state.svh
 	$(PYTHON) tests/standby/gate_netlist.py $< --out $(GATESIM_DIR)/standby --bench $(ENGINE_SIM_FILES) tests/standby/wake_check.sv tests/standby/standby_bench.sv
-	$(GATESIM) -f $(GATESIM_DIR)/standby/files.f --top standby_bench --seed $(GATESIM_SEED) > $(GATESIM_DIR)/standby/standby.log 2>&1 || { grep -v warning $(GATESIM_DIR)/standby/standby.log | tail -40; exit 1; }
+	$(GATESIM) $(SIM_WAKE) -f $(GATESIM_DIR)/standby/files.f --top standby_bench --seed $(GATESIM_SEED) > $(GATESIM_DIR)/standby/standby.log 2>&1 || { grep -v warning $(GATESIM_DIR)/standby/standby.log | tail -40; exit 1; }
 	grep -v warning $(GATESIM_DIR)/standby/standby.log | tail -8
 	grep -q '^standby: PASS' $(GATESIM_DIR)/standby/standby.log
 
 reset-sim: $(TOP_NETLIST)
 	@mkdir -p $(GATESIM_DIR)/reset
 	$(PYTHON) tests/standby/gate_netlist.py $< --out $(GATESIM_DIR)/reset --bench tests/reset_known/engine_unknown.sv tests/standby/wake_check.sv tests/reset_known/reset_bench.sv
-	$(GATESIM) -f $(GATESIM_DIR)/reset/files.f --top reset_bench --seed $(GATESIM_SEED) > $(GATESIM_DIR)/reset/reset.log 2>&1 || { tail -30 $(GATESIM_DIR)/reset/reset.log; exit 1; }
+	$(GATESIM) $(SIM_WAKE) -f $(GATESIM_DIR)/reset/files.f --top reset_bench --seed $(GATESIM_SEED) > $(GATESIM_DIR)/reset/reset.log 2>&1 || { tail -30 $(GATESIM_DIR)/reset/reset.log; exit 1; }
 	tail -4 $(GATESIM_DIR)/reset/reset.log
 	grep -q '^reset: PASS' $(GATESIM_DIR)/reset/reset.log
 

@@ -1,22 +1,27 @@
 # ECO revision 1: the dynamic-range stop
-# The frozen design's sources stay as they are. The patches in eco/ and the
-# testbench's wake checks are applied to a copy, from which the revision is
+# The frozen design's sources stay as released. The patches in eco/ and the
+# wake's patches are applied to a copy, from which the revision is
 # synthesized and simulated.
 ECO := $(BUILD)/eco1
 ECO_SOURCE := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch)) eco/wake/tb.patch
+ECO_PATCHES := $(sort $(wildcard eco/*.patch)) eco/wake/rtl.patch eco/wake/tb.patch
 ECO_COPIED := rtl model tb
 
 $(ECO)/source.stamp: FORCE
 	$(call stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort))
 
-# Apply every patch to a fresh copy
+# Apply every patch to a fresh copy and put it in place at once, since
+# sign-off runs may read the old one
 $(ECO_SOURCE)/applied: $(ECO)/source.stamp
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
-	touch $@
+	rm -rf $(ECO_SOURCE).new
+	mkdir -p $(ECO_SOURCE).new
+	cp -r $(ECO_COPIED) $(ECO_SOURCE).new/
+	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE).new < $$patch || exit 1; done
+	touch $(ECO_SOURCE).new/applied
+	rm -rf $(ECO_SOURCE).old
+	if [ -d $(ECO_SOURCE) ]; then mv $(ECO_SOURCE) $(ECO_SOURCE).old; fi
+	mv $(ECO_SOURCE).new $(ECO_SOURCE)
+	rm -rf $(ECO_SOURCE).old
 
 eco-source: $(ECO_SOURCE)/applied
 
@@ -183,14 +188,14 @@ eco-standby-sim: $(ECO_TOP)/final.v $(ECO_SOURCE)/applied
 	@mkdir -p $(ECO_GATESIM)/standby
 	$(PYTHON) tests/standby/engine_state.py --design designs/doa_engine-eco1.json --out $(ECO_GATESIM)/standby/engine_state.svh
 	$(PYTHON) tests/standby/gate_netlist.py $< --out $(ECO_GATESIM)/standby --bench $(ECO_ENGINE_SIM_FILES) tests/standby/wake_check.sv tests/standby/standby_bench.sv
-	$(GATESIM) -f $(ECO_GATESIM)/standby/files.f --top standby_bench --seed $(GATESIM_SEED) > $(ECO_GATESIM)/standby/standby.log 2>&1 || { grep -v warning $(ECO_GATESIM)/standby/standby.log | tail -40; exit 1; }
+	$(GATESIM) $(GATESIM_PARAMETER) WAKE_CYCLES=64 -f $(ECO_GATESIM)/standby/files.f --top standby_bench --seed $(GATESIM_SEED) > $(ECO_GATESIM)/standby/standby.log 2>&1 || { grep -v warning $(ECO_GATESIM)/standby/standby.log | tail -40; exit 1; }
 	grep -v warning $(ECO_GATESIM)/standby/standby.log | tail -8
 	grep -q '^standby: PASS' $(ECO_GATESIM)/standby/standby.log
 
 eco-reset-sim: $(ECO_TOP)/final.v
 	@mkdir -p $(ECO_GATESIM)/reset
 	$(PYTHON) tests/standby/gate_netlist.py $< --out $(ECO_GATESIM)/reset --bench tests/reset_known/engine_unknown.sv tests/standby/wake_check.sv tests/reset_known/reset_bench.sv
-	$(GATESIM) -f $(ECO_GATESIM)/reset/files.f --top reset_bench --seed $(GATESIM_SEED) > $(ECO_GATESIM)/reset/reset.log 2>&1 || { tail -30 $(ECO_GATESIM)/reset/reset.log; exit 1; }
+	$(GATESIM) $(GATESIM_PARAMETER) WAKE_CYCLES=64 -f $(ECO_GATESIM)/reset/files.f --top reset_bench --seed $(GATESIM_SEED) > $(ECO_GATESIM)/reset/reset.log 2>&1 || { tail -30 $(ECO_GATESIM)/reset/reset.log; exit 1; }
 	tail -4 $(ECO_GATESIM)/reset/reset.log
 	grep -q '^reset: PASS' $(ECO_GATESIM)/reset/reset.log
 

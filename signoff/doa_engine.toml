@@ -1,6 +1,6 @@
 # Nizwa-DOA engine partition
 include = ["signoff/doa_engine.limits.toml", "signoff/products/doa_engine.$variant.toml"]
-design = "designs/doa_engine.json"
+design = "$design"
 
 # the design of the specification, or -D variant=compact
 [vars]

@@ -1,6 +1,6 @@
 # Nizwa-DOA top
 include = ["signoff/doa_top.limits.toml", "signoff/products/doa_top.$variant.toml"]
-design = "design.json"
+design = "$design"
 
 # the design of the specification, or -D variant=compact
 [vars]

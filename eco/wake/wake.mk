@@ -1,32 +1,45 @@
 # Wake of 64 cycles
-# The RTL holds the mended wake. The testbench is locked as released, so its
-# wake checks are a patch that make applies to a copy: here for the RTL of
-# the design of the specification and the derivative, and in eco1's sources
-# with release 1.2's patches.
-WAKE_PATCH := eco/wake/tb.patch
+# The released RTL and the locked testbench stay as they are. The mend of
+# the sequencer and the testbench's wake checks are patches that make applies
+# to a copy: here for the derivative, whose design files read the copy, and
+# among eco1's patches for the product of record.
+WAKE_PATCHES := eco/wake/rtl.patch eco/wake/tb.patch
 WAKE := $(BUILD)/wake
+WAKE_SOURCE := $(WAKE)/src
 WAKE_RUNS_DIR := $(WAKE)/runs
 WAKE_POWER_RUNS := fault sequence standby
 
 $(WAKE)/source.stamp: FORCE
-	$(call stamp,$(WAKE_PATCH) $(shell find tb -type f | sort))
+	$(call stamp,$(WAKE_PATCHES) $(shell find rtl tb -type f | sort))
 
-$(WAKE)/tb/applied: $(WAKE)/source.stamp
-	rm -rf $(WAKE)/tb
-	cp -r tb $(WAKE)/
-	patch -p1 -s --no-backup-if-mismatch -d $(WAKE) < $(WAKE_PATCH)
-	touch $@
+# Patch a fresh copy and put it in place at once, since sign-off runs may
+# read the old one
+$(WAKE_SOURCE)/applied: $(WAKE)/source.stamp
+	rm -rf $(WAKE_SOURCE).new
+	mkdir -p $(WAKE_SOURCE).new
+	cp -r rtl tb $(WAKE_SOURCE).new/
+	for patch in $(WAKE_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(WAKE_SOURCE).new < $$patch || exit 1; done
+	touch $(WAKE_SOURCE).new/applied
+	rm -rf $(WAKE_SOURCE).old
+	if [ -d $(WAKE_SOURCE) ]; then mv $(WAKE_SOURCE) $(WAKE_SOURCE).old; fi
+	mv $(WAKE_SOURCE).new $(WAKE_SOURCE)
+	rm -rf $(WAKE_SOURCE).old
+
+wake-source: $(WAKE_SOURCE)/applied
+
+# The bench's files with the sequencer and the testbench from the copy
+wake_files = $(patsubst tb/%,$(WAKE_SOURCE)/tb/%,$(patsubst rtl/top/doa_power.sv,$(WAKE_SOURCE)/rtl/top/doa_power.sv,$(1)))
 
 # Build the patched testbench with its probes
 # $(1) is the folder, $(2) the RTL files.
 define wake_build
 	@mkdir -p $(1)
 	$(SIMULATOR_BUILD) $(BENCH_DEFINES) --top-module doa_tb -Mdir $(1)/obj -o ../Vdoa_tb $(SIMULATOR_LIBRARY) $(KIT_CELL_MODELS) \
-	  $(patsubst tb/%,$(WAKE)/tb/%,$(2)) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+	  $(2) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 endef
 
-$(WAKE)/bench/Vdoa_tb: $(WAKE)/tb/applied $(BUILD)/bench.stamp
-	$(call wake_build,$(@D),$(BENCH_FILES))
+$(WAKE)/bench/Vdoa_tb: $(WAKE_SOURCE)/applied $(BUILD)/bench.stamp
+	$(call wake_build,$(@D),$(call wake_files,$(BENCH_FILES)))
 
 # Run one run and pass only on its own BENCH PASS
 # $(1) is the binary, $(2) the run.
@@ -50,11 +63,11 @@ wake-bench-%: $(WAKE)/bench/Vdoa_tb
 # before the mend, at the port rule and at the probes
 WAKE_BROKEN := $(WAKE)/broken
 
-wake-bench-broken: $(WAKE)/tb/applied
-	@mkdir -p $(WAKE_BROKEN)/rtl/top
-	sed "s/WAKE_CYCLES = 6'd63/WAKE_CYCLES = 6'd15/" rtl/top/doa_power.sv > $(WAKE_BROKEN)/rtl/top/doa_power.sv
-	grep -q "WAKE_CYCLES = 6'd15" $(WAKE_BROKEN)/rtl/top/doa_power.sv
-	$(call wake_build,$(WAKE_BROKEN),$(subst rtl/top/doa_power.sv,$(WAKE_BROKEN)/rtl/top/doa_power.sv,$(BENCH_FILES)))
+wake-bench-broken: $(WAKE_SOURCE)/applied
+	@mkdir -p $(WAKE_BROKEN)
+	sed "s/WAKE_CYCLES = 6'd63/WAKE_CYCLES = 6'd15/" $(WAKE_SOURCE)/rtl/top/doa_power.sv > $(WAKE_BROKEN)/doa_power.sv
+	grep -q "WAKE_CYCLES = 6'd15" $(WAKE_BROKEN)/doa_power.sv
+	$(call wake_build,$(WAKE_BROKEN),$(patsubst $(WAKE_SOURCE)/rtl/top/doa_power.sv,$(WAKE_BROKEN)/doa_power.sv,$(call wake_files,$(BENCH_FILES))))
 	! $(WAKE_BROKEN)/Vdoa_tb +test=fault > $(WAKE_BROKEN)/fault.log 2>&1
 	grep -m 1 "pwr_ack rose at cycle .* the wake holds rst for 64" $(WAKE_BROKEN)/fault.log
 	grep -m 1 "probe: engine 0 left reset at cycle .* on a settled rail, expected 16" $(WAKE_BROKEN)/fault.log
@@ -71,4 +84,4 @@ function-top-eco1: $(ECO_SOURCE)/applied
 	signoff run signoff/doa_top-eco1.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out $(BUILD)/signoff-function-top-eco1
 
-.PHONY: wake-bench wake-bench-power wake-bench-broken function-engine-eco1 function-top-eco1
+.PHONY: wake-source wake-bench wake-bench-power wake-bench-broken function-engine-eco1 function-top-eco1

@@ -21,10 +21,7 @@ module doa_power
   output logic fault
 );
 
-  // The rail at the farthest engines settles up to 43 cycles after
-  // power-good, and an engine needs 16 reset edges on a settled rail, so the
-  // wake lasts 64 cycles.
-  localparam logic [5:0] WAKE_CYCLES = 6'd63;
+  localparam logic [3:0] WAKE_CYCLES = 4'd15;
 
   typedef enum logic [2:0] {
     OFF,
@@ -42,7 +39,7 @@ module doa_power
   logic seen_low;
   logic switch_off;
   logic acknowledge;
-  logic [5:0] wake_count;
+  logic [3:0] wake_count;
   logic engines_on;
 
   // Synchronize power-good
@@ -122,10 +119,10 @@ module doa_power
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= OFF;
-      wake_count <= 6'd0;
+      wake_count <= 4'd0;
     end else begin
       state <= state_next;
-      wake_count <= (state == WAKE) ? wake_count + 6'd1 : 6'd0;
+      wake_count <= (state == WAKE) ? wake_count + 4'd1 : 4'd0;
     end
   end
 

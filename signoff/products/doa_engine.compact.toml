@@ -3,6 +3,8 @@ name = "doa_engine-compact"
 
 [vars]
 build = "build/compact"
+# the top around the engine with the 64-cycle wake
+design = "designs/doa_engine-compact.json"
 
 # narrower outline, stated as a site count in flow/engine/outline-compact.tcl
 [[goal]]

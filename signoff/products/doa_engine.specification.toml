@@ -1,3 +1,4 @@
 # Engine of the specification
 [vars]
 build = "build"
+design = "designs/doa_engine.json"

@@ -3,4 +3,5 @@ include = "signoff/doa_top.power.toml"
 
 [vars]
 build = "build"
+design = "design.json"
 engine_signoff = "build/signoff/doa_engine"

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 
 module standby_bench #(
-  parameter int WAKE_CYCLES = 64
+  parameter int WAKE_CYCLES = 16
 );
 
   localparam real PERIOD = 0.943;

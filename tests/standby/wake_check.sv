@@ -1,6 +1,6 @@
 // Engine wake check
 module wake_check #(
-  parameter int WAKE_CYCLES = 64,
+  parameter int WAKE_CYCLES = 16,
   parameter string NAME = "wake"
 ) (
   input logic clk,
