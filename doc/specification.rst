@@ -462,7 +462,8 @@ Derivative compact
 ~~~~~~~~~~~~~~~~~~
 
 The derivative ``compact`` is a second product from the same RTL, testbench
-and constraints, with a narrower engine. You build it with
+and constraints, with a narrower engine and the wake's patches of `Wake
+length`_. You build it with
 ``VARIANT=compact``, and it is signed off as ``doa_engine-compact`` and
 ``doa_top-compact``. Only the engine's width changes. The height stays at
 426 rows, the four macro columns keep their order, orientation and pin edges,
@@ -778,10 +779,11 @@ CI runs the bench on the RTL at every landing. Mutants are run from the first
 landing at which the testbench passes, and coverage from RTL freeze on.
 
 The testbench is locked as released, so its wake checks are a patch,
-``eco/wake/tb.patch``, that make applies to a copy. ``make wake-bench`` runs
-the patched testbench on the RTL of the design of the specification and of
-the derivative. The patch is also among ``eco1``'s patches, so sign-off's
-bench of ``eco1`` runs it too. In every run the patched testbench checks at
+``eco/wake/tb.patch``, that make applies to a copy beside the sequencer's
+patch (see `Wake length`_). The derivative's design files read that copy,
+and both patches are among ``eco1``'s, so sign-off's bench of both products
+runs the wake checks. ``make wake-bench`` runs the patched testbench with
+its probes on the patched RTL. In every run the patched testbench checks at
 every wake that ``pwr_ack`` rises only after a whole wake of 64 cycles.
 
 The power probes reach inside the RTL, so they run only in ``make bench``
@@ -876,13 +878,15 @@ holds the records.
 RTL freeze
 ----------
 
-The RTL under ``rtl/`` is frozen. An RTL change needs a reason from a
-report, a design review finding or a failing test, named in its commit
-message and recorded in ``runs/``. The 64-cycle wake of `Wake length`_ is in
-``rtl/`` itself, so every product has it. Release 1.2 leaves ``rtl/`` as it
-is and carries its change as a patch (see `Release 1.2 ECO`_). Release 1.3,
-whose changes are a second patch set, is deferred (see
-`Release 1.3 change request`_).
+The RTL under ``rtl/`` is frozen as release 1.1's, so that ``make`` rebuilds
+the ECO's start exactly. An RTL change needs a reason from a report, a
+design review finding or a failing test, named in its commit message and
+recorded in ``runs/``, and is carried as a patch that ``make`` applies to a
+copy. The 64-cycle wake of `Wake length`_ is the patch ``eco/wake/rtl.patch``,
+which both delivered products carry: ``eco1`` among its patches (see
+`Release 1.2 ECO`_), and the derivative, whose design files read a patched
+copy under ``build/compact/wake/``. Release 1.3, whose changes are a second
+patch set, is deferred (see `Release 1.3 change request`_).
 
 The outlines that 54% engine utilization gives are under `Die`_: a die of
 18,984 um² for ``doa_engine`` and 198,930 um² for ``doa_top``, as
@@ -894,13 +898,12 @@ Release 1.2 ECO
 Release 1.2 adds the dynamic-range stop to the design of the specification
 as an ECO on the frozen layout of release 1.1. The derivative ``compact`` is
 not changed by the ECO and has no dynamic-range stop. The ECO revision
-``eco1``, built from ``rtl/`` with its 64-cycle wake, is release 1.2.1, the
+``eco1``, which also carries the 64-cycle wake, is release 1.2.1, the
 product of record.
 
-The frozen design is the default build, which is release 1.1's design with the
-wake of `Wake length`_. The ECO does not patch its RTL, testbench, constraints
-or flow scripts, so ``make`` rebuilds its routed databases exactly, and those
-databases are the ECO's start. Every change to the RTL, the reference model or
+The frozen design is release 1.1's default build. Its RTL, testbench,
+constraints and flow scripts stay as they are, so ``make`` rebuilds its
+routed databases exactly, and those databases are the ECO's start. Every change to the RTL, the reference model or
 the testbench is a patch in ``eco/``, which ``make`` applies to a copy under
 ``build/eco1/``. The patched RTL is synthesized separately, as the reference
 for equivalence checking (``files.synth`` of the ECO configurations) and as
@@ -952,8 +955,8 @@ keep list is listed with its reason. Its goals are these:
 both the frozen design and the ECO revision at both levels, with the
 project's own checks, in one run from a clean checkout. The ``[frozen]``
 start and the 5 ps baselines are the frozen levels of that same run. The
-derivative, whose inputs the ECO does not touch, keeps its sign-off of run
-024 as long as ``make recheck`` finds all the inputs that it read unchanged.
+derivative's top is laid out from its patched sequencer in a run of its own,
+and its engine is release 1.1's.
 
 Release 1.3 change request
 --------------------------
@@ -961,11 +964,10 @@ Release 1.3 change request
 Release 1.3 is deferred. Its patches, scripts, sign-off configurations and
 cases stay in the tree outside the build and CI, and they run at commit
 22516ae, which this section and `Release 1.3 spare cells`_ describe. At that
-commit ``rtl/`` held a wake of 16 cycles, so release 1.3's patches add the
-wake hold on top of release 1.2's RTL as it was then. Every delivered
-product now has the wake hold in ``rtl/`` (see `Wake length`_), so the
-empty-cell peak is the one change of function that release 1.3 would bring
-to release 1.2.1.
+commit release 1.2's patches held a wake of 16 cycles, so release 1.3's
+patches add the wake hold on top of them. Every delivered product now
+carries the wake hold (see `Wake length`_), so the empty-cell peak is the
+one change of function that release 1.3 would bring to release 1.2.1.
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,4 @@
-# Nizwa-DOA top, ECO revision 1 (the dynamic-range stop), on the ECO engine
+# Nizwa-DOA top, ECO revision 1 (the dynamic-range stop and the 64-cycle wake), on the ECO engine
 include = ["signoff/doa_top.limits.toml", "signoff/doa_top.power.toml", "signoff/doa_top-eco1.removed.toml"]
 name = "doa_top-eco1"
 design = "designs/doa_top-eco1.json"
@@ -30,15 +30,18 @@ figure = "hold_slack_ns"
 min = 0.0010
 
 # Bounds on the ECO from its own logic
-# The plan adds 41 cells (8 scan flops and 33 gates) and sweeps 4; repair
-# adds a few buffers. About 90 nets change pins.
+# The plan adds 63 cells (8 scan flops of dynamic_range, the two flops of
+# wake_count[5:4] and 53 gates) and sweeps 26, since synthesis of the
+# patched sequencer restructures its next-state logic; repair of the new
+# logic adds about 30 buffers. About 160 nets change pins, and the router
+# moves some of their neighbours.
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 120
 
 [[goal]]
 figure = "cells_removed"
-max = 5
+max = 30
 
 [[goal]]
 figure = "cells_resized"
@@ -50,7 +53,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 300
 
 [[mode]]
 name = "func"
