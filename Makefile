@@ -578,7 +578,7 @@ signoff-top: final-top
 OWN_CHECKS = flat-timing floorplan-rules-engine floorplan-rules-broken slvt-synth slvt-routed channels-top scan-segments-top \
              scan-segments-top-broken \
              power-sources-check standby-sim reset-sim scan-sim-engine scan-sim-engine-broken scan-sim-top \
-             scan-sim-top-broken ir-maps ir-maps-broken stamps-broken
+             scan-sim-top-broken ir-maps ir-maps-broken stamps-broken $(if $(VARIANT),wake-bench wake-bench-broken)
 
 # The four-state simulations take the routed top netlist here. With
 # EARLIER_RUN set to an earlier run's project root, the engine's whole

@@ -282,7 +282,8 @@ eco-wire-growth-broken:
 .PHONY: eco-wire-growth eco-wire-growth-broken
 
 ECO_CHECKS = eco-except-check eco-scan-sim eco-standby-sim eco-reset-sim eco-flat-timing eco-slvt \
-             eco-range-proof eco-range-proof-broken eco-cases-check eco-bench-range eco-bench-broken
+             eco-range-proof eco-range-proof-broken eco-cases-check eco-bench-range eco-bench-broken eco-bench \
+             wake-bench-broken
 
 eco-checks: $(ECO_CHECKS)
 
