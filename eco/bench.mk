@@ -75,11 +75,12 @@ eco-bench-range: $(addprefix eco-bench-,$(ECO_RANGE_RUNS))
 	done
 	@echo "eco-bench-range: $(ECO_RANGE_RUNS) streamed their range folders and passed"
 
-# Build the patched testbench on the released RTL
+# Build the patched testbench on the released RTL with the wake's patch, so
+# that only the dynamic-range stop is missing
 ECO_BROKEN_BENCH := $(ECO)/bench-released
-ECO_BROKEN_FILES = $(shell $(PYTHON) -c 'import json; d=json.load(open("design.json")); e=json.load(open("$(ECO_DESIGN)")); print(" ".join(d["files"] + [f for m in d["macros"] for f in m["model"]] + e["bench"]["files"]))')
+ECO_BROKEN_FILES = $(patsubst rtl/top/doa_power.sv,$(BUILD)/wake/src/rtl/top/doa_power.sv,$(shell $(PYTHON) -c 'import json; d=json.load(open("design.json")); e=json.load(open("$(ECO_DESIGN)")); print(" ".join(d["files"] + [f for m in d["macros"] for f in m["model"]] + e["bench"]["files"]))'))
 
-$(ECO_BROKEN_BENCH)/Vdoa_tb: $(ECO_SOURCE)/applied $(ECO_DESIGN)
+$(ECO_BROKEN_BENCH)/Vdoa_tb: $(ECO_SOURCE)/applied $(ECO_DESIGN) $(BUILD)/wake/src/applied
 	@mkdir -p $(@D)
 	$(SIMULATOR_BUILD) $(BENCH_DEFINES) --top-module doa_tb -Mdir $(@D)/obj -o ../Vdoa_tb $(SIMULATOR_LIBRARY) $(KIT_CELL_MODELS) $(ECO_BROKEN_FILES)
 
