@@ -170,6 +170,20 @@ record-top-eco-power: eco-top
 
 eco: eco-engine eco-top
 
+# Pictures of both levels with the ECO's cells marked
+ECO_KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+ECO_PICTURE_LEF = $(foreach vt,R L SL,$(ECO_KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_256x32 fakeram7_256x34 fakeram7_128x64 fakeregfile_128x64,$(ECO_KIT_LEF)/$(macro).lef)
+
+eco-pictures: $(ECO_ENGINE)/final.def $(ECO_TOP)/final.def flow/eco/mark_cells.py
+	mkdir -p doc/pictures/eco1
+	$(PYTHON) flow/eco/mark_cells.py --def $(ECO_ENGINE)/final.def --lef $(ECO_PICTURE_LEF) --cells $(ECO_ENGINE)/eco.cells.txt \
+	  --out doc/pictures/eco1/engine_eco_cells.png
+	$(PYTHON) flow/eco/mark_cells.py --def $(ECO_TOP)/final.def --lef $(ECO_PICTURE_LEF) $(ECO_ENGINE)/doa_engine.lef \
+	  --cells $(ECO_TOP)/eco.cells.txt --out doc/pictures/eco1/top_eco_cells.png
+
+.PHONY: eco-pictures
+
 .PHONY: eco eco-engine eco-top eco-except eco-except-check eco-except-check-engine eco-except-check-top \
         signoff-engine-eco signoff-top-eco record-top-eco-power
 
