@@ -58,31 +58,31 @@ doa_top,timed_endpoints,14904
 doa_top,wire_length_um,231708
 doa_top-compact,bench_cell_cycles,25572
 doa_top-compact,bench_sustained_cycles,25540
-doa_top-compact,cell_area_um2,1476.76
+doa_top-compact,cell_area_um2,1431.44
 doa_top-compact,core_area_um2,22683.2
 doa_top-compact,die_area_um2,168123
 doa_top-compact,excepted_endpoints,12
 doa_top-compact,exceptions,7
-doa_top-compact,hold_slack_ns,0.011079
+doa_top-compact,hold_slack_ns,0.007142
 doa_top-compact,max_delays_ns,0.943
 doa_top-compact,period_ns,0.943
-doa_top-compact,power_mw,692.98
-doa_top-compact,setup_slack_ns,0.019622
-doa_top-compact,synth_cells,5267
+doa_top-compact,power_mw,692.63
+doa_top-compact,setup_slack_ns,0.045452
+doa_top-compact,synth_cells,5313
 doa_top-compact,timed_endpoints,14904
-doa_top-compact,wire_length_um,207865
+doa_top-compact,wire_length_um,207741
 doa_top-eco1,bench_cell_cycles,25572
 doa_top-eco1,bench_sustained_cycles,25540
-doa_top-eco1,cell_area_um2,1482.92
+doa_top-eco1,cell_area_um2,1485.54
 doa_top-eco1,core_area_um2,26983.1
 doa_top-eco1,die_area_um2,198930
 doa_top-eco1,excepted_endpoints,12
 doa_top-eco1,exceptions,7
-doa_top-eco1,hold_slack_ns,0.005202
+doa_top-eco1,hold_slack_ns,0.006036
 doa_top-eco1,max_delays_ns,0.943
 doa_top-eco1,period_ns,0.943
-doa_top-eco1,power_mw,697.7
-doa_top-eco1,setup_slack_ns,0.036561
-doa_top-eco1,synth_cells,5341
+doa_top-eco1,power_mw,697.646
+doa_top-eco1,setup_slack_ns,0.037159
+doa_top-eco1,synth_cells,5346
 doa_top-eco1,timed_endpoints,14952
-doa_top-eco1,wire_length_um,232320
+doa_top-eco1,wire_length_um,233707
