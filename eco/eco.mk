@@ -213,6 +213,15 @@ eco-reset-sim: $(ECO_TOP)/final.v
 	tail -4 $(ECO_GATESIM)/reset/reset.log
 	grep -q '^reset: PASS' $(ECO_GATESIM)/reset/reset.log
 
+# Check that the reset simulation fails the frozen top's 16-cycle wake when
+# it expects 64, at the wake's length and at the loss of pwr_good late in it
+eco-reset-sim-broken: $(TOP)/final.v
+	! $(MAKE) --no-print-directory reset-sim TOP_NETLIST=$(TOP)/final.v GATESIM_DIR=$(ECO_GATESIM)/broken \
+	  SIM_WAKE="$(GATESIM_PARAMETER) WAKE_CYCLES=64" > $(ECO_GATESIM)/reset_broken.log 2>&1
+	grep -m 1 "rst released after 16 edges of its clock in wake, expected 64" $(ECO_GATESIM)/broken/reset/reset.log
+	grep -m 1 "pwr_ack 1 after a loss of pwr_good in the wake" $(ECO_GATESIM)/broken/reset/reset.log
+	@echo "eco-reset-sim-broken: the reset simulation failed the 16-cycle wake, as it must"
+
 eco-flat-timing: $(ECO_TOP)/final.odb $(ECO_ENGINE)/final.odb
 	TOP_DIR=$(ECO_TOP) ENGINE_DIR=$(ECO_ENGINE) CORNER=ss REPORT=$(ECO_TOP)/flat_timing.ss.rpt $(LAYOUT) flow/checks/flat_timing.tcl
 	TOP_DIR=$(ECO_TOP) ENGINE_DIR=$(ECO_ENGINE) CORNER=ff REPORT=$(ECO_TOP)/flat_timing.ff.rpt $(LAYOUT) flow/checks/flat_timing.tcl
@@ -295,13 +304,13 @@ eco-wire-growth-broken:
 
 .PHONY: eco-wire-growth eco-wire-growth-broken
 
-ECO_CHECKS = eco-except-check eco-scan-sim eco-standby-sim eco-reset-sim eco-flat-timing eco-slvt \
+ECO_CHECKS = eco-except-check eco-scan-sim eco-standby-sim eco-reset-sim eco-reset-sim-broken eco-flat-timing eco-slvt \
              eco-range-proof eco-range-proof-broken eco-cases-check eco-bench-range eco-bench-broken eco-bench \
              wake-bench-broken
 
 eco-checks: $(ECO_CHECKS)
 
-.PHONY: eco-scan-sim eco-standby-sim eco-reset-sim eco-flat-timing eco-slvt eco-goals eco-goals-broken eco-checks
+.PHONY: eco-scan-sim eco-standby-sim eco-reset-sim eco-reset-sim-broken eco-flat-timing eco-slvt eco-goals eco-goals-broken eco-checks
 
 # Release run of the frozen design and the ECO revision in one build
 release-eco:

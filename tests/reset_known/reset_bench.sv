@@ -92,6 +92,15 @@ module reset_bench #(
   int errors = 0;
   int checked = 0;
 
+  // Fault beats taken at the target port
+  int fault_beats = 0;
+
+  always @(posedge clk) begin
+    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && m_axis_tdata[28:24] === 5'b11000) begin
+      fault_beats++;
+    end
+  end
+
   // Edges since rst_n last fell, counted from 1
   int reset_edges = 0;
   bit in_reset = 1'b1;
@@ -232,6 +241,31 @@ module reset_bench #(
     @(negedge clk);
     pwr_req = 1'b0;
     chip_reset(4);
+    repeat (40) @(posedge clk);
+
+    // Lose pwr_good in wake cycle WAKE_CYCLES - 4, confirmed before the wake's
+    // last edge, which must end the wake in fault with one fault beat
+    @(negedge clk);
+    pwr_req = 1'b1;
+    repeat (WAKE_CYCLES - 4) @(posedge clk);
+    #(PERIOD * 0.3);
+    pwr_good = 1'b0;
+    fault_beats = 0;
+    $display("reset: cycle %0d, pwr_good lost in wake cycle %0d", cycle, WAKE_CYCLES - 4);
+    repeat (2 * WAKE_CYCLES + 100) begin
+      @(posedge clk);
+      if (pwr_ack !== 1'b0) begin
+        fail($sformatf("pwr_ack %b after a loss of pwr_good in the wake", pwr_ack));
+      end
+    end
+    if (fault_beats != 1) begin
+      fail($sformatf("%0d fault beats after a loss of pwr_good in the wake, expected 1", fault_beats));
+    end else begin
+      $display("reset: cycle %0d, one fault beat and pwr_ack low after the loss in the wake", cycle);
+    end
+    @(negedge clk);
+    pwr_req = 1'b0;
+    pwr_good = 1'b1;
     repeat (40) @(posedge clk);
 
     $display("reset: %0d checks of tready, tvalid, tlast and pwr_ack", checked);
