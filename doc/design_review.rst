@@ -429,8 +429,13 @@ and the covers below ran at commit 22516ae, where its patches apply.
      - The losses taken in wake fall in cycles 1, 17 and 60, and a loss in
        cycle 63 or in the first cycle of run is a case of its own, taken in
        run, as the interface states.
-     - the patched testbench's wake cases (``tests/cases/wake``)
-     - passes (``make eco3-bench``, ``function-top-eco3``)
+     - the patched testbench's wake cases (``tests/cases/wake``) of release
+       1.3
+     - passes at commit 22516ae (``make eco3-bench``,
+       ``function-top-eco3``). In release 1.2.1 the four-state reset
+       simulation loses ``pwr_good`` in wake cycle 60 and passes on both
+       products' routed tops (one fault beat, ``pwr_ack`` low), and fails on
+       the 16-cycle wake (``make eco-reset-sim-broken``, run 033)
    * - S-5
      - With the rail settling up to 50 ns (53 cycles) after power-good, a
        64-cycle wake gives about 13 reset edges on a settled rail, against
@@ -439,9 +444,13 @@ and the covers below ran at commit 22516ae, where its patches apply.
      - The change request states the settling time as up to 40 ns (43
        cycles) and the need as at least 16 reset edges on a settled rail,
        which 64 cycles meet with at least 21.
-     - the specification's derivation of the wake hold, ``make
-       eco3-reset-sim eco3-standby-sim``
-     - passes: four-state reset and standby simulations on ``eco3``'s routed top (run 032)
+     - the specification's derivation of the wake hold; in release 1.2.1
+       the testbench's probes, which count each engine's reset edges that
+       come 43 cycles or more after ``pwr_good`` rose (``make wake-bench``,
+       ``eco-bench``, ``wake-bench-broken``), and the four-state reset and
+       standby simulations of both products' routed tops
+     - passes: at least 24 reset edges on a settled rail in every wake, and
+       16 whole wakes of 64 edges in each four-state simulation (run 033)
    * - S-6
      - Sized as a share of cells, the top's 100 spares made seven or eight
        groups, one every 90 um of spine, while the wake fix alone needs two
@@ -463,7 +472,7 @@ and the covers below ran at commit 22516ae, where its patches apply.
        CI runs them for the released default build and the newest patch set
        only.
      - CI's time in the README
-     - passes: CI took 658 s at commit 7fb996d, with the bench, mutants and coverage once for the default build and once for ``eco3``
+     - passes: the bench, mutants and coverage run once for the default build and once for ``eco1`` with the wake's patches; @@CITIME_REVIEW@@
    * - S-8
      - ``eco2`` changes the base layers after release 1.2, so "metal-only"
        holds only against a base that was never released, and release 1.3

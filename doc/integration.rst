@@ -224,9 +224,13 @@ of their own:
      - ``_02786_``
      - low
 
-These names hold for the present synthesis of the top, which both products
-share. A new synthesis can rename them, and the hand-off check then fails
-until the UPF follows. For a power-aware simulation of the RTL, name
+These names hold for release 1.1's synthesis of the top, whose routed
+database ``eco1`` keeps. A new synthesis can rename them, and the hand-off
+check then fails until the UPF follows. The derivative's top of release
+1.2.1 was synthesized anew with the 64-cycle wake, and that synthesis no
+longer builds each engine's clamp enable as one net (the clamp gates of
+engine 0 take 140 different nets), so ``doa_top.upf`` does not describe it
+and its hand-off check of the UPF fails. For a power-aware simulation of the RTL, name
 ``u_clampN/open`` (sense low) in place of the net.
 
 The hand-off reads each level's UPF against that level's netlist
@@ -593,10 +597,10 @@ release 1.2.1, the product of record, with the wake of 64 cycles given under
 `Power handshake`_.
 
 The ECO adds scan flops to both levels and spreads them over the chains, so
-the chain lengths and polarities of release 1.2 are those that the chain
+the chain lengths and polarities of release 1.2.1 are those that the chain
 tracer gives for the ECO revision. The chain table under `Scan`_, the clock
 arrivals and the IR figures in the sections above are release 1.1's; those
-of release 1.2 that differ are these (release run 029):
+of release 1.2.1 that differ are these (run 033):
 
 .. list-table::
    :header-rows: 1
@@ -604,7 +608,7 @@ of release 1.2 that differ are these (release run 029):
 
    * - figure
      - release 1.1
-     - release 1.2
+     - release 1.2.1
    * - engine scan chains 0 to 3 (flops)
      - 1,482, 1,483, 1,483 and 1,483
      - 1,504, 1,504, 1,504 and 1,503
@@ -613,28 +617,28 @@ of release 1.2 that differ are these (release run 029):
      - chains 0 to 2 not inverting, 3 inverting
    * - top scan chains 0 to 3, engines included (flops)
      - 12,355, 12,363, 12,363 and 12,364
-     - 12,534 (8 x 1,504 + 502), 12,533 (8 x 1,504 + 501), 12,533 and
-       12,525 (8 x 1,503 + 501)
+     - 12,534 (8 x 1,504 + 502) for chains 0 to 2, and 12,525
+       (8 x 1,503 + 501)
    * - top chain polarity, input to output
      - chains 0 to 2 inverting, 3 not inverting
-     - chain 0 not inverting, 1 to 3 inverting
+     - chains 0 to 2 not inverting, 3 inverting
    * - engine power (mW, workload)
      - 86.5
      - 86.7
    * - top power, engines included (mW)
      - 696.2
-     - 697.7
+     - @T1PWR
    * - top static drop, VDD_AE / VSS / VDD
      - 1.42% / 1.13% / 0.39%
-     - 1.42% / 1.13% / 0.39%
+     - @T1IRS
    * - engine setup / hold slack at sign-off (ps)
      - +25.1 / +11.8
      - +25.0 / +11.7
    * - top setup / hold slack at sign-off (ps)
      - +36.7 / +6.0
-     - +36.6 / +5.2
+     - @T1S / @T1H
 
-The register adds no port. The engine's timing views of release 1.2 are
+The register adds no port. The engine's timing views of release 1.2.1 are
 written from the ECO revision's routed database, one corner a session, as
 release 1.1's were.
 
@@ -794,10 +798,9 @@ folder (``build/compact/handoff/doa_top``), since its bumps sit elsewhere on
 a narrower die. At 1.25 times the load its VDD_AE drops 1.25 x (1.30% + 0.30%) = 2.0%
 against the 3% target.
 
-The derivative is not part of releases 1.2, 1.2.1 and 1.3. It does not have
-``dynamic_range``, and it ignores a write to 0x03 as it ignores any unknown
-address. Its empty beat carries no peak, and its wake lasts 64 cycles, as in
-release 1.2.1.
+The derivative of release 1.2.1 has the wake of 64 cycles, as ``eco1``
+has. It does not have ``dynamic_range``, and it ignores a write to 0x03 as it
+ignores any unknown address. Its empty beat carries no peak.
 
 Estimates
 ---------

@@ -815,7 +815,9 @@ The project's own scripts cover what the sign-off command does not measure.
      - no control output is unknown after reset
    * - both four-state simulations
      - every whole wake holds each engine's ``rst`` high, with its clamps
-       closed, for exactly 64 edges of its clock
+       closed, for exactly 64 edges of its clock, and in the reset
+       simulation a loss of ``pwr_good`` in wake cycle 60 ends the wake in
+       fault, with one fault beat and ``pwr_ack`` low
    * - flat timing
      - setup and hold close across the hierarchy with the engines' own
        clock trees
