@@ -627,16 +627,16 @@ of release 1.2.1 that differ are these (run 033):
      - 86.7
    * - top power, engines included (mW)
      - 696.2
-     - @T1PWR
+     - 697.6
    * - top static drop, VDD_AE / VSS / VDD
      - 1.42% / 1.13% / 0.39%
-     - @T1IRS
+     - 1.42% / 1.13% / 0.39%
    * - engine setup / hold slack at sign-off (ps)
      - +25.1 / +11.8
      - +25.0 / +11.7
    * - top setup / hold slack at sign-off (ps)
      - +36.7 / +6.0
-     - @T1S / @T1H
+     - +37.2 / +6.0
 
 The register adds no port. The engine's timing views of release 1.2.1 are
 written from the ECO revision's routed database, one corner a session, as
@@ -779,19 +779,19 @@ engine's pins stay on the spine edge in the same order.
      - 60 (30, 24, 6), 3 VDD_AE over each engine
    * - reference arrival R at SS, TT, FF
      - 527.7, 394.9, 319.6 ps (run 024)
-     - 448.2, 337.2, 274.9 ps (run 024)
+     - 448.2, 337.2, 274.9 ps (run 024, the top of release 1.1)
    * - drop on VDD_AE, bumps to engine pins
      - 1.42% (run 024)
-     - 1.30% (run 024)
+     - 1.30% (run 033)
    * - drop inside an engine
      - 0.30% (run 024)
-     - 0.30% (run 024)
+     - 0.30% (run 033)
    * - drop on VDD and VSS
      - VDD 0.39%, VSS 1.13% (run 024)
-     - VDD 0.40%, VSS 1.16% (run 024)
+     - VDD 0.37%, VSS 1.16% (run 033)
    * - power at the workload's load
      - 696.2 mW (run 024)
-     - 693.0 mW (run 024)
+     - 692.6 mW (run 033)
 
 Take the derivative's bump map, LEF and IR maps from its own hand-off
 folder (``build/compact/handoff/doa_top``), since its bumps sit elsewhere on

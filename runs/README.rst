@@ -450,3 +450,63 @@ is an estimate.
      - 198,930 die
      - 27 spares, 9 freed start cells and 2 spare flops used, 89 nets
        rerouted; the change's logic misses setup
+   * - 033
+     - top, design of the specification
+     - new run from ``rtl/`` with the 64-cycle wake, sign-off's timing
+       group
+     - 9c6eb25
+     - +12.3
+     - 0
+     - -1.9
+     - n/a
+     - n/a
+     - 198,930 die
+     - hold at FF from ``s_axis_tvalid`` into ``u_ingress.space``; not kept,
+       the wake moved to a patch
+   * - 033
+     - engine, revision ``eco1``
+     - whole sign-off
+     - 6839014
+     - +25.0
+     - 0
+     - +11.7
+     - n/a
+     - 0
+     - 18,984 die
+     - SIGNOFF OPEN on the size (44,199 cells against 39,000); equal to run
+       029
+   * - 033
+     - top, revision ``eco1`` with the 64-cycle wake
+     - ECO and whole sign-off
+     - 6839014
+     - +37.2
+     - 0
+     - +6.0
+     - n/a
+     - 0
+     - 198,930 die
+     - SIGNOFF OPEN through its engine; 93 cells added, 26 removed, 211
+       nets rerouted; flat +15.7 / +1.9 ps
+   * - 033
+     - engine, derivative
+     - whole sign-off
+     - 6839014
+     - +28.5
+     - 0
+     - +12.0
+     - n/a
+     - 0
+     - 15,799 die
+     - SIGNOFF OPEN on the size (44,659 cells against 39,000); equal to run
+       024
+   * - 033
+     - top, derivative with the 64-cycle wake
+     - new run and whole sign-off
+     - 6839014
+     - +45.5
+     - 0
+     - +7.1
+     - n/a
+     - 0
+     - 168,123 die
+     - SIGNOFF OPEN through its engine; flat +21.4 / +4.6 ps
