@@ -226,6 +226,12 @@ Each ran as committed, with eight threads, on this run's layouts.
 What went wrong in the run
 --------------------------
 
+* The engines' sign-offs started at 07:32 on the working tree that commit
+  792d1ec then recorded, and the tops' at 08:52 and 08:59 at commit 6839014.
+  Between the two, only ``eco1``'s top bounds and removed list (42146aa),
+  which the tops read, and the wording of ``signoff/pending`` changed among
+  the sign-off inputs.
+
 * The first pair of engine sign-offs, started with every job that sign-off
   takes beside the top's layout, filled the machine's 47 GB, and the
   kernel stopped ``doa_engine-eco1`` at 07:03. Both engine sign-offs were
