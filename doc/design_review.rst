@@ -472,7 +472,7 @@ and the covers below ran at commit 22516ae, where its patches apply.
        CI runs them for the released default build and the newest patch set
        only.
      - CI's time in the README
-     - passes: the bench, mutants and coverage run once for the default build and once for ``eco1`` with the wake's patches; CI passed in 1,808 s at commit 101e99f in two lanes beside run 033's sign-offs
+     - passes: the bench, mutants and coverage run once for the default build and once for ``eco1`` with the wake's patches; CI took 680 s at commit 58ae5c3
    * - S-8
      - ``eco2`` changes the base layers after release 1.2, so "metal-only"
        holds only against a base that was never released, and release 1.3

@@ -215,9 +215,9 @@ Each ran as committed, with eight threads, on this run's layouts.
      - 21 of 21 pass: flat timing, floorplan and scan rules with their failing cases, SLVT share (14.3%), channels (10.368 um), the top's scan segments, power sources, the four-state standby and reset simulations of the routed top with the 64-cycle wake, scan shift through every chain (top chains of 12,355, 12,364, 12,364 and 12,364 flops) with the failing cases, stamps, the patched bench (11 runs with the probes) and its failing case, the IR maps with their failing case, and the sign-off inputs' failing case
    * - derivative: flat timing at SS and FF
      - setup +21.4 ps (``func``), hold +4.6 ps (``standby``)
-   * - CI (``make test`` in a clean clone with an empty HOME, two lanes
-       beside the sign-offs)
-     - 11 of 11 pass in 1,808 s at commit 101e99f
+   * - CI (``.ci/run`` in a clean clone with an empty HOME)
+     - 11 of 11 pass in 680 s at commit 58ae5c3 (1,808 s at 101e99f in two
+       lanes beside the sign-offs)
    * - UPF check of the derivative's routed top (``power/check_upf.tcl``)
      - fails for every engine: the new synthesis no longer builds one
        clamp-enable net per engine (the clamp gates of engine 0 take 140
