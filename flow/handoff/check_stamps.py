@@ -11,7 +11,8 @@ import sys
 from pathlib import Path
 
 # One stamp command of the Makefile, as make -n prints it
-PLAN = re.compile(r'^\{ echo "(.*) threads=(\S+)"; sha256sum (.*); \} > (\S+)\.new$')
+# Each make writes the new stamp under a name of its own and renames it.
+PLAN = re.compile(r'^\{ echo "(.*) threads=(\S+)"; sha256sum (.*); \} > (\S+?)(?:\.\$\$)?\.new(?: && .*)?$')
 
 
 def fail(message):
