@@ -510,3 +510,15 @@ is an estimate.
      - 0
      - 168,123 die
      - SIGNOFF OPEN through its engine; flat +21.4 / +4.6 ps
+   * - 034
+     - both levels, revision ``eco1``
+     - hand-off views of release 1.2.1
+     - 4c63f47
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every read-back passes, within 1 ps of run 033's sign-off; the
+       stamp check reads the stamp commands as make now writes them
