@@ -472,7 +472,7 @@ and the covers below ran at commit 22516ae, where its patches apply.
        CI runs them for the released default build and the newest patch set
        only.
      - CI's time in the README
-     - passes: the bench, mutants and coverage run once for the default build and once for ``eco1`` with the wake's patches; CI took 680 s at commit 58ae5c3
+     - passes: the bench, mutants and coverage run once for the default build and once for ``eco1`` with the wake's patches; CI took 662 s at commit e3aeac5
    * - S-8
      - ``eco2`` changes the base layers after release 1.2, so "metal-only"
        holds only against a base that was never released, and release 1.3
