@@ -34,8 +34,9 @@ TOP_SIGNOFF := $(BUILD)/signoff/$(TOP_NAME)
 ENGINE_OUTLINE ?= flow/engine/outline$(PRODUCT).tcl
 
 # RTL lists from the design files
-# The derivative's design files take the sequencer and the testbench from a
-# copy with the wake's patches (eco/wake/wake.mk).
+# The derivative's design files take the sequencer, the clamps and the
+# testbench from a copy with the wake's patches and the clamp's
+# (eco/wake/wake.mk).
 rtl_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(f for f in json.load(open("$(1)"))["files"] if not f.startswith("sim/")))')
 ENGINE_RTL = $(call rtl_files,designs/doa_engine.json)
 TOP_RTL = $(call rtl_files,$(TOP_DESIGN))
@@ -578,7 +579,13 @@ signoff-top: final-top
 OWN_CHECKS = flat-timing floorplan-rules-engine floorplan-rules-broken slvt-synth slvt-routed channels-top scan-segments-top \
              scan-segments-top-broken \
              power-sources-check standby-sim reset-sim scan-sim-engine scan-sim-engine-broken scan-sim-top \
-             scan-sim-top-broken ir-maps ir-maps-broken stamps-broken $(if $(VARIANT),wake-bench wake-bench-broken)
+             scan-sim-top-broken ir-maps ir-maps-broken stamps-broken \
+             $(if $(VARIANT),wake-bench wake-bench-broken $(DERIVATIVE_HANDOFF_CHECKS))
+
+# The derivative's hand-off, but for its manifests, which make handoff writes
+# with the run's name: its power intent against the routed top, timing,
+# budgets and layout read back, and every damaged copy failing
+DERIVATIVE_HANDOFF_CHECKS := handoff-upf+handoff-upf-other+handoff-timing+handoff-budgets+handoff-layout+handoff-broken
 
 # The four-state simulations take the routed top netlist here. With
 # EARLIER_RUN set to an earlier run's project root, the engine's whole
@@ -696,6 +703,18 @@ endif
 # frozen top's bump map.
 BUMP_MAP := $(TOP)/bumps.tsv
 
+# Each product's top power intent names the clamp enables as its own
+# synthesis builds them: the design of the specification and its ECO keep
+# release 1.1's netlist and its nets, and the derivative keeps the enable of
+# each clamp as the net u_clampN.open. UPF_ENABLES are the enables of engines
+# 0 to 3, for the damaged copies below.
+TOP_UPF := power/doa_top$(PRODUCT).upf
+ifeq ($(VARIANT),)
+UPF_ENABLES := _03377_ _03235_ _03088_ _02941_
+else
+UPF_ENABLES := u_clamp0.open u_clamp1.open u_clamp2.open u_clamp3.open
+endif
+
 HANDOFF_ENGINE := $(HANDOFF)/doa_engine
 HANDOFF_TOP := $(HANDOFF)/doa_top
 HANDOFF_CHECKS := $(HANDOFF)/checks
@@ -791,7 +810,7 @@ handoff-top-copies: $(HANDOFF_TOP)/doa_top.v
 	cp $(ROUTED_TOP)/final.odb $(HANDOFF_TOP)/doa_top.odb
 	cp $(ROUTED_TOP)/final.gds $(HANDOFF_TOP)/doa_top.gds
 	rm -f $(HANDOFF_TOP)/doa_engine.upf
-	cp power/doa_top.upf $(HANDOFF_TOP)/
+	cp $(TOP_UPF) $(HANDOFF_TOP)/doa_top.upf
 	cp $(BUMP_MAP) $(HANDOFF_TOP)/doa_top.bumps.tsv
 	rm -rf $(HANDOFF_TOP)/ir
 	$(PYTHON) flow/checks/ir_map.py $(ENGINE_SIGNOFF_RUN) --level engine --limits signoff/doa_engine.limits.toml \
@@ -875,7 +894,7 @@ $(UPF_CHECKS)/doa_engine.%.log: $(HANDOFF_ENGINE)/doa_engine.v power/check_upf.t
 	@mv $@.new $@
 	@grep -i 'upf' $@
 
-$(UPF_CHECKS)/doa_top.%.log: $(HANDOFF_TOP)/doa_top.v power/check_upf.tcl power/doa_top.upf | handoff-engine-copies handoff-top-copies
+$(UPF_CHECKS)/doa_top.%.log: $(HANDOFF_TOP)/doa_top.v power/check_upf.tcl $(TOP_UPF) | handoff-engine-copies handoff-top-copies
 	@mkdir -p $(@D)
 	DESIGN=doa_top NETLIST=$(HANDOFF_TOP)/doa_top$(if $(filter physical,$*),.physical).v SUPPLIES=$(if $(filter physical,$*),1,0) UPF=$(HANDOFF_TOP)/doa_top.upf \
 	  ENGINE_LEF=$(HANDOFF_ENGINE)/doa_engine.lef $(OPENROAD) power/check_upf.tcl > $@.new 2>&1 || { grep -i 'upf' $@.new; exit 1; }
@@ -1077,25 +1096,25 @@ handoff-broken: handoff-views $(foreach mode,$(BUDGET_MODES),$(HANDOFF_CHECKS)/b
 	grep -q '^setup/func/SS .* FAIL$$' $(HANDOFF_BROKEN)/budget.compare.log
 	@echo "handoff-broken: power intent naming a pin that the netlist does not hold"
 	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_TOP)/doa_top.upf $(HANDOFF_BROKEN)/missing.upf \
-	  --replace _02941_ u_clamp3/open
+	  --replace $(word 4,$(UPF_ENABLES)) u_clamp3/open
 	! DESIGN=doa_top NETLIST=$(HANDOFF_TOP)/doa_top.v UPF=$(HANDOFF_BROKEN)/missing.upf ENGINE_LEF=$(HANDOFF_ENGINE)/doa_engine.lef \
 	  $(OPENROAD) power/check_upf.tcl > $(HANDOFF_BROKEN)/missing.upf.log 2>&1
 	grep 'FAIL' $(HANDOFF_BROKEN)/missing.upf.log
 	grep -q 'FAIL, set_isolation iso_engine3: no net or pin u_clamp3/open in doa_top.v' $(HANDOFF_BROKEN)/missing.upf.log
 	@echo "handoff-broken: power intent naming another engine's clamp enable"
 	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_TOP)/doa_top.upf $(HANDOFF_BROKEN)/swapped.upf \
-	  --replace _03235_ _03088_
+	  --replace '$(word 2,$(UPF_ENABLES)) ' '$(word 3,$(UPF_ENABLES)) '
 	! DESIGN=doa_top NETLIST=$(HANDOFF_TOP)/doa_top.v UPF=$(HANDOFF_BROKEN)/swapped.upf ENGINE_LEF=$(HANDOFF_ENGINE)/doa_engine.lef \
 	  $(OPENROAD) power/check_upf.tcl > $(HANDOFF_BROKEN)/swapped.upf.log 2>&1
 	grep 'FAIL' $(HANDOFF_BROKEN)/swapped.upf.log
 	grep -q 'FAIL, set_isolation iso_engine1: .* outputs of u_engine1 drive no gate' $(HANDOFF_BROKEN)/swapped.upf.log
 	@echo "handoff-broken: power intent naming the clamp enable register in place of the clamp enable"
 	$(PYTHON) flow/handoff/break_view.py $(HANDOFF_TOP)/doa_top.upf $(HANDOFF_BROKEN)/register.upf \
-	  --replace '_03377_ -isolation_sense low' '{u_power.clamp_enable\[0\]$$_SDFF_PP0_/QN} -isolation_sense high'
+	  --replace '$(word 1,$(UPF_ENABLES)) -isolation_sense low' '{u_power.clamp_enable\[0\]$$_SDFF_PP0_/QN} -isolation_sense high'
 	! DESIGN=doa_top NETLIST=$(HANDOFF_TOP)/doa_top.v UPF=$(HANDOFF_BROKEN)/register.upf ENGINE_LEF=$(HANDOFF_ENGINE)/doa_engine.lef \
 	  $(OPENROAD) power/check_upf.tcl > $(HANDOFF_BROKEN)/register.upf.log 2>&1
 	grep 'FAIL' $(HANDOFF_BROKEN)/register.upf.log
-	grep -qF 'FAIL, set_isolation iso_engine0: u_power.clamp_enable\[0\]$$_SDFF_PP0_/QN is on no clamp gate of u_engine0, whose clamp gates take _03377_' \
+	grep -qF 'FAIL, set_isolation iso_engine0: u_power.clamp_enable\[0\]$$_SDFF_PP0_/QN is on no clamp gate of u_engine0, whose clamp gates take $(word 1,$(UPF_ENABLES))' \
 	  $(HANDOFF_BROKEN)/register.upf.log
 	@echo "handoff-broken: stamps of a copied build folder"
 	mkdir -p $(STAMP_BUILD)
@@ -1118,4 +1137,17 @@ handoff-broken: handoff-views $(foreach mode,$(BUDGET_MODES),$(HANDOFF_CHECKS)/b
 	@echo "handoff-broken: every read-back failed on its damaged copy, as it must"
 
 .PHONY: handoff-broken
+
+# Check that the derivative's top fails the power intent of the design of the
+# specification, whose isolation signals are the nets of release 1.1's
+# synthesis: the UPF check must find them missing or on no clamp gate.
+handoff-upf-other: handoff-upf
+	$(if $(VARIANT),,$(error handoff-upf-other checks a derivative: give VARIANT))
+	! DESIGN=doa_top NETLIST=$(HANDOFF_TOP)/doa_top.v UPF=power/doa_top.upf ENGINE_LEF=$(HANDOFF_ENGINE)/doa_engine.lef \
+	  $(OPENROAD) power/check_upf.tcl > $(HANDOFF_CHECKS)/upf_other.log 2>&1
+	grep 'upf: FAIL' $(HANDOFF_CHECKS)/upf_other.log
+	grep -q 'FAIL, set_isolation iso_engine0: ' $(HANDOFF_CHECKS)/upf_other.log
+	@echo "handoff-upf-other: the derivative's top failed the power intent of the design of the specification, as it must"
+
+.PHONY: handoff-upf-other
 

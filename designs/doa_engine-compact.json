@@ -64,7 +64,7 @@
   "bench": {
     "top": "doa_tb",
     "files": [
-      "rtl/top/doa_clamp.sv",
+      "build/compact/wake/src/rtl/top/doa_clamp.sv",
       "rtl/top/doa_config.sv",
       "rtl/top/doa_dispatch.sv",
       "rtl/top/doa_ingress.sv",

@@ -21,7 +21,7 @@
     "rtl/engine/doa_stage_control.sv",
     "rtl/engine/doa_target_buffer.sv",
     "rtl/engine/doa_twiddle_rom.sv",
-    "rtl/top/doa_clamp.sv",
+    "build/compact/wake/src/rtl/top/doa_clamp.sv",
     "rtl/top/doa_config.sv",
     "rtl/top/doa_dispatch.sv",
     "rtl/top/doa_ingress.sv",

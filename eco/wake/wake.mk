@@ -4,13 +4,16 @@
 # to a copy: here for the derivative, whose design files read the copy, and
 # among eco1's patches for the product of record.
 WAKE_PATCHES := eco/wake/rtl.patch eco/wake/tb.patch
+# The derivative's copy also keeps each clamp's enable as one net through
+# synthesis, which the derivative's power intent names (power/clamp.patch).
+SOURCE_PATCHES := $(WAKE_PATCHES) $(if $(VARIANT),power/clamp.patch)
 WAKE := $(BUILD)/wake
 WAKE_SOURCE := $(WAKE)/src
 WAKE_RUNS_DIR := $(WAKE)/runs
 WAKE_POWER_RUNS := fault sequence standby
 
 $(WAKE)/source.stamp: FORCE
-	$(call stamp,$(WAKE_PATCHES) $(shell find rtl tb -type f | sort))
+	$(call stamp,$(SOURCE_PATCHES) $(shell find rtl tb -type f | sort))
 
 # Patch a fresh copy and put it in place at once, since sign-off runs may
 # read the old one
@@ -18,7 +21,7 @@ $(WAKE_SOURCE)/applied: $(WAKE)/source.stamp
 	rm -rf $(WAKE_SOURCE).new
 	mkdir -p $(WAKE_SOURCE).new
 	cp -r rtl tb $(WAKE_SOURCE).new/
-	for patch in $(WAKE_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(WAKE_SOURCE).new < $$patch || exit 1; done
+	for patch in $(SOURCE_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(WAKE_SOURCE).new < $$patch || exit 1; done
 	touch $(WAKE_SOURCE).new/applied
 	rm -rf $(WAKE_SOURCE).old
 	if [ -d $(WAKE_SOURCE) ]; then mv $(WAKE_SOURCE) $(WAKE_SOURCE).old; fi
