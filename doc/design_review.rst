@@ -355,8 +355,10 @@ release. The rows below follow the same rule.
      - Each strategy names the net on the clamp gates as built, and the
        hand-off's UPF check fails a strategy whose signal is not on every
        clamp gate of its engine.
-     - ``make handoff`` and ``make handoff-broken`` (case register.upf)
-     - passes on release 1.1's hand-off netlists and on the revision's (run 030: ``handoff-upf``; ``handoff-broken`` case register.upf)
+     - ``make handoff`` and ``make handoff-broken`` (case register.upf);
+       for the derivative, whose UPF names its kept clamp enables, also
+       ``make handoff-upf-other VARIANT=compact``
+     - passes on release 1.1's hand-off netlists and on the revision's (run 030: ``handoff-upf``; ``handoff-broken`` case register.upf), and on the derivative's of release 1.2.1 (run 035: ``handoff-upf``, ``handoff-upf-other``, ``handoff-broken``)
 
 Release 1.3
 -----------

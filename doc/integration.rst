@@ -226,12 +226,19 @@ of their own:
 
 These names hold for release 1.1's synthesis of the top, whose routed
 database ``eco1`` keeps. A new synthesis can rename them, and the hand-off
-check then fails until the UPF follows. The derivative's top of release
-1.2.1 was synthesized anew with the 64-cycle wake, and that synthesis no
-longer builds each engine's clamp enable as one net (the clamp gates of
-engine 0 take 140 different nets), so ``doa_top.upf`` does not describe it
-and its hand-off check of the UPF fails. For a power-aware simulation of the RTL, name
-``u_clampN/open`` (sense low) in place of the net.
+check then fails until the UPF follows. For a power-aware simulation of the
+RTL, name ``u_clampN/open`` (sense low) in place of the net.
+
+The derivative ``compact`` has a top power intent of its own,
+``power/doa_top-compact.upf``, which its hand-off delivers as
+``doa_top.upf``. Its sources keep the wire ``open`` of each clamp as one
+net through synthesis (``power/clamp.patch``), so each of its eight
+strategies, ``iso_engine0`` to ``iso_engine7`` on ``u_engine0`` to
+``u_engine7``, names the net ``u_clamp0.open`` to ``u_clamp7.open`` (sense
+low), under that name in the derivative's netlists. Domains, supplies and
+states are those of ``doa_top.upf`` above. Take each product's UPF from its
+own hand-off: the derivative's top fails the UPF of the design of the
+specification (``make handoff-upf-other VARIANT=compact``).
 
 The hand-off reads each level's UPF against that level's netlist
 (``LEVEL.v``) and against its netlist with supplies (``LEVEL.physical.v``),
@@ -414,7 +421,8 @@ layout's stamps, and shows that each check fails on it.
        within 1 ps in every mode at SS, TT and FF
    * - UPF
      - ``LEVEL.upf``
-     - ``power/``
+     - ``power/doa_engine.upf`` and ``power/doa_top.upf``, and for the
+       derivative's top ``power/doa_top-compact.upf``
      - every name resolved in both netlists of its level, and each clamp
        signal traced to its engine's outputs (see `Clamps and power
        intent`_)
@@ -752,11 +760,18 @@ and becomes a spare in turn, which is what ``eco3`` does.
 Derivative compact
 ------------------
 
-The derivative ``compact`` has the same ports, budgets, power sequence,
-clamps, scan chains and timing views as the design of the specification
-without the ECO. Only its outline, bumps and the figures that follow them
-differ. Its engine core is 2,500 sites wide in place of 3,008, and the
-engine's pins stay on the spine edge in the same order.
+The derivative ``compact`` as delivered (release 1.2.1, top of run 035,
+hand-off views of run 036) is release 1.1's RTL with two patches: the wake
+of 64 cycles, as ``eco1`` has (`Power handshake`_), and the clamp enables
+kept as nets, which its own UPF names (`Clamps and power intent`_). It has
+the ports, port budgets, clamps and scan ports of the design of the
+specification. It does not have ``dynamic_range``; it ignores a write to
+0x03 as it ignores any unknown address, and its empty beat carries no
+peak. Its engine is release 1.1's compact engine: a core of 2,500 sites in
+place of 3,008, with the pins on the spine edge in the same order. Its top
+was laid out anew, so its netlists, clock tree, scan order and timing
+views are its own: take every view from its hand-off folder
+(``build/compact/handoff``), never from the product of record's.
 
 .. list-table::
    :header-rows: 1
@@ -777,30 +792,42 @@ engine's pins stay on the spine edge in the same order.
    * - bumps (VSS, VDD_AE, VDD)
      - 70 (35, 28, 7)
      - 60 (30, 24, 6), 3 VDD_AE over each engine
+   * - wake (cycles)
+     - 64 in ``eco1``
+     - 64
+   * - isolation signals in ``doa_top.upf``
+     - release 1.1's nets (see `Clamps and power intent`_)
+     - ``u_clamp0.open`` to ``u_clamp7.open``, sense low
+   * - top scan chains 0 to 3, engines included (flops)
+     - see `Scan`_ and `Release 1.2`_
+     - 12,355 (8 x 1,482 + 499) for chain 0, and 12,364 (8 x 1,483 + 500)
+       for chains 1 to 3
+   * - top chain polarity, input to output
+     - see `Scan`_ and `Release 1.2`_
+     - chain 0 inverting, chains 1 to 3 not inverting
    * - reference arrival R at SS, TT, FF
      - 527.7, 394.9, 319.6 ps (run 024)
-     - 448.2, 337.2, 274.9 ps (run 024, the top of release 1.1)
+     - 450.9, 346.9, 287.5 ps (run 036)
    * - drop on VDD_AE, bumps to engine pins
      - 1.42% (run 024)
-     - 1.30% (run 033)
+     - 1.30% (run 035)
    * - drop inside an engine
      - 0.30% (run 024)
-     - 0.30% (run 033)
+     - 0.30% (run 035)
    * - drop on VDD and VSS
      - VDD 0.39%, VSS 1.13% (run 024)
-     - VDD 0.37%, VSS 1.16% (run 033)
+     - VDD 0.42%, VSS 1.16% (run 035)
    * - power at the workload's load
      - 696.2 mW (run 024)
-     - 692.6 mW (run 033)
+     - 692.8 mW (run 035)
 
-Take the derivative's bump map, LEF and IR maps from its own hand-off
-folder (``build/compact/handoff/doa_top``), since its bumps sit elsewhere on
-a narrower die. At 1.25 times the load its VDD_AE drops 1.25 x (1.30% + 0.30%) = 2.0%
-against the 3% target.
-
-The derivative of release 1.2.1 has the wake of 64 cycles, as ``eco1``
-has. It does not have ``dynamic_range``, and it ignores a write to 0x03 as it
-ignores any unknown address. Its empty beat carries no peak.
+The derivative's timing views are the engine's ``doa_engine_ss.lib``,
+``_tt`` and ``_ff`` and the top's layout models and budget views, each
+written in a session of its own corner, with SDC, SPEF and netlists that
+give its sign-off's slacks within 1 ps (run 036). Its bumps sit elsewhere
+on a narrower die, so take its bump map, LEF and IR maps from the same
+folder. At 1.25 times the load its VDD_AE drops 1.25 x (1.30% + 0.30%) =
+2.0% against the 3% target.
 
 Estimates
 ---------

@@ -522,3 +522,17 @@ is an estimate.
      - n/a
      - every read-back passes, within 1 ps of run 033's sign-off; the
        stamp check reads the stamp commands as make now writes them
+   * - 035
+     - both levels, derivative
+     - top laid out again with the clamp enables kept as nets; whole
+       sign-off of both levels and own checks
+     - f896854
+     - +26.3
+     - 0
+     - +3.7
+     - n/a
+     - 0
+     - 168,123 die
+     - engine SIGNOFF OPEN on the size, equal to run 033; top SIGNOFF OPEN
+       through its engine; its own UPF passes the UPF check on the routed
+       top; flat +15.1 / +0.5 ps; own checks 27 of 27

@@ -58,19 +58,19 @@ doa_top,timed_endpoints,14904
 doa_top,wire_length_um,231708
 doa_top-compact,bench_cell_cycles,25572
 doa_top-compact,bench_sustained_cycles,25540
-doa_top-compact,cell_area_um2,1431.44
+doa_top-compact,cell_area_um2,1468.79
 doa_top-compact,core_area_um2,22683.2
 doa_top-compact,die_area_um2,168123
 doa_top-compact,excepted_endpoints,12
 doa_top-compact,exceptions,7
-doa_top-compact,hold_slack_ns,0.007142
+doa_top-compact,hold_slack_ns,0.003688
 doa_top-compact,max_delays_ns,0.943
 doa_top-compact,period_ns,0.943
-doa_top-compact,power_mw,692.63
-doa_top-compact,setup_slack_ns,0.045452
-doa_top-compact,synth_cells,5313
+doa_top-compact,power_mw,692.762
+doa_top-compact,setup_slack_ns,0.026283
+doa_top-compact,synth_cells,5305
 doa_top-compact,timed_endpoints,14904
-doa_top-compact,wire_length_um,207741
+doa_top-compact,wire_length_um,210326
 doa_top-eco1,bench_cell_cycles,25572
 doa_top-eco1,bench_sustained_cycles,25540
 doa_top-eco1,cell_area_um2,1485.54
