@@ -536,3 +536,15 @@ is an estimate.
      - engine SIGNOFF OPEN on the size, equal to run 033; top SIGNOFF OPEN
        through its engine; its own UPF passes the UPF check on the routed
        top; flat +15.1 / +0.5 ps; own checks 27 of 27
+   * - 036
+     - both levels, derivative
+     - hand-off views of release 1.2.1
+     - d5485d4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every read-back passes, within 1 ps of run 035's sign-off; the UPF
+       is the derivative's own; R 450.9, 346.9, 287.5 ps
